@@ -1,0 +1,230 @@
+==============================
+ntn_sync_engine: Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept.
+Findings S1 to S6 come from a second review of the plan. A finding is high
+when it loses function, data or closure, and medium when it loses margin or
+leaves a result undefined.
+
+Section numbers refer to "ntn_sync_engine: Specification" (Spec) and to
+"ntn_sync_engine: Ports and Registers" (Interface). The findings, their
+fixes and the checks that cover them are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The lanes rotated shift k by (-j)^(kn), but the NSSS carries
+       e^(-j 2 pi k n / 4). Shifts 1 and 3 landed in each other's
+       accumulators, so a window's four repetitions split between banks f and
+       f + 4. The peak lost 6 dB, tied, and gave an offset 40 ms off. The
+       Hadamard index also ran up to 131.
+     - high
+     - Rotation by (+j)^(kn), Hadamard index n mod 128 and Zadoff-Chu index
+       n mod 131 (Spec 3.1).
+     - testbench run ``test=nsss`` (frames 0, 2, 4 and 6 from the model's
+       generator, full peak at the true cell and offset),
+       ``model/tests/test_search.py``
+   * - R2
+     - The extractor used integer DFT bins, while NB-IoT subcarriers sit at
+       (k + 1/2) x 15 kHz. Each RE mixed its neighbours and the normalized
+       correlation fell to 0.63 (-4 dB). A half-bin shift in the NCO would
+       also have shifted the stream to the demodulator.
+     - medium
+     - Bin twiddles e^(-j 2 pi (2k - 11) t / 256), with t counted from the
+       first sample after each cyclic prefix.
+     - ``model/tests/test_extractor.py`` (NSSS through the OFDM modulator,
+       normalized correlation at least 0.95), testbench run ``test=nsss``
+   * - R3
+     - The search time could not be seen at the ports. Captures 0 to 6
+       change no output, the window's interrupt and peak include the
+       4,032-read sweep, and a counter with its own start and stop points
+       could leave out the final drain and bank writes.
+     - medium
+     - The search runs from the strobe that ends subframe 9 to the last bank
+       write. Each capture issues a one-word completion record, and
+       SEARCH_CYCLES holds the same count (Interface 3.2).
+     - testbench run ``test=workload`` (``FIGURE search_cycles`` from the
+       testbench's own count, compared with SEARCH_CYCLES)
+   * - R4
+     - At LANES = 5, lane 4 of the last pass takes cell 504. Its row index
+       wraps to 0, cell 0's correlation is written into word 504, and words
+       505 to 511 keep power-up data that can win the sweep. The budget is
+       only 139 cycles per pass.
+     - medium
+     - Lanes whose cell is 504 or more are idle and issue no update, the
+       sweep reads words 0 to 503 only, and the schedule is budgeted for
+       101 passes (Spec 3.2).
+     - ``model/tests/test_search.py`` at LANES 4 to 8 (pass count, idle
+       lanes, cycle bound), testbench run ``test=nsss`` with cell 0 as the
+       true cell
+   * - R5
+     - A reset of one domain alone clears its toggles. The other side sees a
+       falling toggle and replays START or loads reset values into its
+       shadows, or sees nothing, depending on how many commands came before.
+       A START written while ``rst_n`` is low completes OKAY and later runs
+       or vanishes.
+     - high
+     - Each reset is synchronized into the other domain and both sides of
+       every crossing are cleared. A ``clk`` reset alone invalidates the
+       configuration until the next COMMIT, and commands get ERROR while the
+       ``clk`` domain is in reset (Interface 4.2, 5.2).
+     - testbench runs ``test=reset_clk``, ``test=reset_hclk`` and
+       ``test=reset_both`` (mid-traffic, after odd and even command counts,
+       at minimum length, access in the first cycle after)
+   * - R6
+     - With ``hresetn`` passed through an internal two-stage synchronizer,
+       transfers in the first two ``hclk`` cycles after release are lost but
+       still answered OKAY.
+     - high
+     - ``hresetn`` is used as AMBA defines it, released synchronously by the
+       fabric and timed by recovery and removal, with no synchronizer on the
+       ``hclk`` side.
+     - testbench run ``test=reset_hclk`` (write and read in the first
+       ``hclk`` cycle after release)
+   * - R7
+     - The configuration crossed word by word. The predictor could start
+       between the position and velocity words of a new ephemeris (about
+       75 km, kHz of Doppler error), and writes without wait states could
+       change a word while it was copied.
+     - high
+     - Staged registers and COMMIT. The ``clk`` side copies the whole set in
+       one cycle between predictor runs, and staged writes wait until the
+       copy is acknowledged (Interface 4.2).
+     - testbench run ``test=commit`` (COMMIT at each cycle offset across a
+       predictor run, words equal to the model's for the old or the new set)
+   * - R8
+     - The locked setting of 64,000 cells, with the size check's ratio of
+       1.5, lets synthesis reach 96,000 cells without failing.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The size is held near 32,000 placed
+       cells by LANES, reported against the estimate, and bounded by the
+       outline set at RTL freeze.
+     - ``runs/synth_1.rst`` (cells per unit), placed cells in each run
+       record
+   * - R9
+     - With the lanes in the centre region only, the 653 x 832 um region
+       holding the lanes, rotator, crossbar and north logic reaches 92%
+       local density (72% pooled with the inner corner) against 49%.
+     - high
+     - Region sizes are redone from the first synthesis with no region over
+       65% at placement. The lanes are split between the centre and the
+       north-east, and the east pair sits flush with the east edge of each
+       revision (Spec 9.3).
+     - ``runs/place_1.rst`` (density map, utilization per region), layout
+       picture in the README
+   * - R10
+     - Six banks and three 100 um channels took 1,448 of about 1,492 um of
+       core height. A 100 um channel with 40 um halos kept 20 um of rows for
+       about 1,400 cells.
+     - high
+     - Channels of at least 120 um, halos of at least 20 um and soft
+       blockages at the channel mouths. H is checked against the bank stack
+       (Spec 9.4).
+     - floorplan run at the sized outline, ``runs/floorplan_1.rst`` (no
+       global-route overflow, channel densities)
+   * - R11
+     - The unit estimates were low. The kit has no full-adder cell, so a
+       16x8 complex multiply takes about 2,000 to 2,300 cells, a lane about
+       3,300 and the ramp rotator about 2,200, for about 44,000 placed cells
+       at 4 lanes and 52,000 at 6.
+     - high
+     - Estimates raised (Spec 2). LANES is set from the trial synthesis to
+       come nearest 32,000 placed cells, and the lane is made small by
+       choices judged on the model's detection margin. If four lanes still
+       miss, the planned size is corrected and no function is removed.
+     - ``runs/synth_1.rst`` and ``runs/place_1.rst`` (cells per unit)
+   * - R12
+     - The SRAM input hold at the slow corner is 0.85 to 1.05 ns, about
+       0.7 ns more than a register's clock-to-output. About 700 nets would
+       need one or two delay cells each, and no budget held them.
+     - medium
+     - The SRAM clock pins lead their pipeline registers by 0.5 to 0.7 ns,
+       which also lengthens the read path, and the inputs keep over 6 ns of
+       setup budget (Spec 8.3).
+     - ``runs/cts_1.rst`` (timing at slow and fast on every SRAM pin after
+       clock tree synthesis, hold cell count)
+   * - R13
+     - The strip of revision B removes 8.5% of the free area and gives 53.6%
+       utilization, not the quoted 11% and 55%. Those figures hold only at
+       0.53 mm^2 of cells for these macros.
+     - medium
+     - The utilization of revision B is derived, reported and held at or
+       below 55%, and the specification states the difference and its
+       cause (Spec 9.2).
+     - ``scripts/utilization.py`` in ``make signoff``, on both revisions
+   * - S1
+     - A ``clk`` reset alone while an AHB staged write is held for a COMMIT
+       acknowledge. An asynchronous clear of the ``hclk`` side raises
+       ``hreadyout`` inside the fabric's setup window. A synchronized clear
+       lets a toggle that fell to 0 arrive first as a false acknowledge or
+       result. A short ``rst_n`` pulse can be missed.
+     - high
+     - Fixed. The ``hclk`` side is cleared synchronously from a two-flop
+       synchronizer of ``rst_n``. Incoming toggles pass more stages than
+       that synchronizer and are masked while it shows reset. ``rst_n`` is
+       at least 100 ns long (Interface 5.1).
+     - testbench run ``test=reset_clk`` (100 ns pulse at each ``hclk``
+       phase during a held write)
+   * - S2
+     - An ``hresetn`` reset alone during a COMMIT. The staged registers
+       clear while the ``clk`` side copies them, so the configuration takes
+       a mix of old bits and zeros and stays marked valid.
+     - high
+     - Fixed. ``hresetn``, synchronized into ``clk``, clears the ``clk``
+       side of every crossing and marks the configuration invalid until the
+       next COMMIT (Interface 5.3).
+     - testbench run ``test=reset_hclk`` (``hresetn`` at each ``clk``
+       offset around the copy)
+   * - S3
+     - A second COMMIT before the first is acknowledged. It returns the
+       request toggle to the acknowledge's value, staged writes pass, and
+       the pending copy takes a set that is changing.
+     - high
+     - Fixed. A COMMIT while one is pending is held with wait states until
+       the acknowledge arrives (Interface 4.2).
+     - testbench run ``test=commit`` (back-to-back COMMITs during a
+       predictor run)
+   * - S4
+     - The predictor after a ``clk`` reset and a new COMMIT, but before the
+       next GNSS epoch. It propagates to a time based on tag 0, the NCO
+       loads a wrong frequency, and the window's peak is still reported.
+     - high
+     - Fixed. TIME_VALID is set by the first epoch strobe after a ``clk``
+       reset, and predictions and windows run only while it and
+       CONFIG_VALID are both 1 (Interface 3.1, 3.3, 4.3).
+     - testbench run ``test=gnss_time``
+   * - S5
+     - Bank placement in revision B. With 40 um between back-to-back banks
+       six banks do not fit the west column, and the four-bank fallback
+       with two pairs in the upper arm fits revision A but not the narrower
+       revision B.
+     - high
+     - Handled. Six banks stay in the west column with about 10 um between
+       back-to-back banks, a stack of 1,528 um against H = 1,546 um, which
+       is the same in both outlines (Spec 9.4).
+     - floorplan run in both revisions, ``runs/floorplan_1.rst``
+   * - S6
+     - The result port still blocked when the next record arrives. With no
+       queue depth or overflow rule, the sequencer could stall and miss
+       subframes 9, the port could break valid and ready, or records could
+       vanish unnoticed.
+     - medium
+     - Fixed. A 4-word queue, and the search never waits for the port. A
+       record that does not fit is dropped whole and a sticky overflow bit
+       is set (Interface 2.5).
+     - testbench run ``test=result_stall`` (stall longer than a window)

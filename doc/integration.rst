@@ -1,0 +1,200 @@
+==================================
+ntn_sync_engine: Integration Notes
+==================================
+
+1 Block
+=======
+
+``ntn_sync_engine`` is one flat hard block in IHP SG13G2. It sits between the
+DFE, which occupies the notch of its L outline, the downlink demodulator on
+the west, the modem timer and the AHB fabric on the north, and the GNSS
+baseband on the east. It is delivered in two outlines built from one netlist.
+Their sizes are given in the table below. The origin is the south-west
+corner.
+
+=======================  ====================  ====================
+Item                     Revision A            Revision B
+=======================  ====================  ====================
+height H                 1,546 um              1,546 um
+width of the upper arm   2,474 um              2,290 um
+width of the lower arm   1,484 um              1,484 um
+notch (south-east)       990 x 696 um          806 x 696 um
+area                     3.137 mm^2            2.980 mm^2
+=======================  ====================  ====================
+
+The sizes are derived in "ntn_sync_engine: Specification", section 9, from
+the planned cell area, and are fixed again at RTL freeze.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed in the table below. They are asynchronous
+to each other, and all crossings between them are inside the block.
+
+=====  ==========  ===========  =============  ============================
+Clock  Functional  Period (ns)  Scan shift     Setup / hold uncertainty
+=====  ==========  ===========  =============  ============================
+clk    122.88 MHz  8.14         20 MHz, 50 ns  0.24 ns / 0.05 ns
+hclk   48 MHz      20.833       20 MHz, 50 ns  0.24 ns / 0.05 ns
+=====  ==========  ===========  =============  ============================
+
+2.2 Resets
+----------
+
+The two resets are described in the table below. Both clocks must run while
+either reset is asserted, because each reset also clears the other domain's
+side of the crossings through a synchronizer on that domain's clock.
+
+===========  ============  ==========================  ===============
+Reset        Assertion     Release                     Minimum length
+===========  ============  ==========================  ===============
+``rst_n``    asynchronous  any time, synchronized      100 ns
+                           inside the block
+``hresetn``  asynchronous  synchronous to ``hclk``     2 ``hclk``
+                                                       cycles
+===========  ============  ==========================  ===============
+
+``hresetn`` follows the AMBA convention. The chip must release it from a
+register clocked by ``hclk``, because the block uses it directly on its
+``hclk`` registers and times the release by recovery and removal checks. The
+AHB port accepts a transfer in the first ``hclk`` cycle after the release.
+The 100 ns minimum of ``rst_n`` covers four ``hclk`` cycles and two ``clk``
+cycles, so that the ``hclk`` side of the crossings sees the reset through its
+two-stage synchronizer. In test mode both reset synchronizers are bypassed
+and the tester drives the resets directly. The effect of each reset is given
+in "ntn_sync_engine: Ports and Registers", section 5.
+
+3 Port timing budgets
+=====================
+
+The budgets below are the specification's limits. The delays are maxima
+counted from the mean clock arrival at the block's registers, and the minimum
+delays are 0 ns.
+
+================  ======================================  =====  =====  ====  ====
+Interface         Ports                                   Clock  Mode   In    Out
+================  ======================================  =====  =====  ====  ====
+samples in        ``sample_in_*``                         clk    func   2.9
+samples out       ``sample_out_*``                        clk    func         4.4
+AHB-Lite inputs   ``hsel``, ``haddr``, ``htrans``,        hclk   func   9.4
+                  ``hwrite``, ``hsize``, ``hwdata``,
+                  ``hready``
+AHB-Lite outputs  ``hrdata``, ``hreadyout``, ``hresp``    hclk   func         9.4
+interrupt         ``irq``                                 hclk   func         9.4
+result stream     ``result_valid``, ``result_data``,      clk    func   3.7   3.7
+                  ``result_ready``
+timer and GNSS    ``timer_*``, ``gnss_*``                 clk    func   3.3
+scan shift        every port                              both   shift  20.0  20.0
+================  ======================================  =====  =====  ====  ====
+
+The delays are in nanoseconds. In both modes each input is driven by
+``sg13g2_buf_2`` and each output drives 20 fF. The GNSS and timer inputs are
+retimed to ``clk`` outside the block and get no synchronizer inside it.
+
+4 Pins
+======
+
+The pins are placed by side as given in the table below. Pins on the north
+and south edges use Metal2 or Metal4, and pins on the east, west and notch
+edges use Metal3. The banks of the west column block Metal1 to Metal4, so no
+pin lies over them. All north pins lie at least 50 um west of the east
+edge of revision B.
+
+====================  =================================  =====  ======================
+Side                  Ports                              Pins   Span (um)
+====================  =================================  =====  ======================
+north                 AHB-Lite, ``irq``, result stream,  127    x = 830 to 2,239
+                      timer strobes, ``clk``,
+                      ``rst_n``, ``hclk``, ``hresetn``
+west                  ``sample_out_*``                   25     y = 220 to 300, mouth
+                                                                of the lowest channel
+notch, vertical edge  ``sample_in_*``                    25     x = 1,484,
+                                                                y = 0 to 696
+east                  ``gnss_*``                         25     y = 1,230 to 1,540,
+                                                                above the east banks
+south                 ``scan_en``, ``test_mode``,        18     x = 830 to 1,480
+                      ``scan_in``, ``scan_out``
+====================  =================================  =====  ======================
+
+No pin is placed on the horizontal edge of the notch, which is shortened in
+revision B.
+
+5 Power grid
+============
+
+The block's supply pins are TopMetal1 straps that run north to south over the
+whole L. They are 10 um wide, VDD and VSS alternate 50 um apart, and each net
+repeats every 100 um, with the first VDD strap centred 25 um from the west
+edge. Below them the block uses Metal5 straps over the SRAMs and Metal1 cell
+rails. The block has no TopMetal2 shape, because TopMetal2 belongs to the
+chip.
+
+For IR-drop analysis the block assumes the chip's TopMetal2 grid given in the
+table below. Sign-off feeds the block only where a strap of this grid crosses
+a TopMetal1 strap of the same net.
+
+=====================  ==================================================
+Item                   Assumed chip grid
+=====================  ==================================================
+layer, direction       TopMetal2, east to west
+strap width            10 um
+pitch                  100 um for each net, VDD and VSS 50 um apart
+position               first VDD strap centred 25 um above the south edge
+connection             TopVia2 array at each crossing, 25 cuts, 0.088 ohm
+feed points            about 310 per net in revision A, 300 in revision B
+=====================  ==================================================
+
+The straps of this grid are 40 um apart, which keeps the 5 um spacing that
+the kit requires between TopMetal2 lines wider than 5 um running side by
+side for more than 50 um. The block's static drop limit is 2.5% per rail,
+measured from these feed points. The drop in the chip's grid adds to it, so
+the chip holds its own share of the total drop outside the block.
+
+6 Revision B
+============
+
+Revision B removes a strip 184 um wide along the east edge of the upper arm,
+for its full height of 850 um. The east edge of the upper arm moves from
+x = 2,474 um to x = 2,290 um. The GNSS pins move with that edge and keep
+their order, their y positions and their layer. Nothing else changes at the
+boundary. The north, west, south and notch pins keep their positions and
+layers, and the netlist is equivalent to revision A. Inside the block the
+east bank pair, the clock tree, placement and routing are redone.
+
+7 Hand-off views
+================
+
+The Makefile builds the views listed in the table below for each revision.
+
+===========  ==========================================================
+View         Content
+===========  ==========================================================
+GDS          full layout, with the kit's cells and SRAMs, no TopMetal2
+LEF          L outline, pins, TopMetal1 supply pins, obstructions
+Liberty      timing model at slow (1.08 V, 125 C), typical (1.20 V,
+             25 C) and fast (1.32 V, cells at -40 C, SRAMs at -55 C)
+netlist      Verilog after layout, with scan chains, clock tree and
+             repair cells
+SPEF         parasitics extracted from the routed layout
+SDC          functional and scan shift modes, with the budgets of
+             section 3
+===========  ==========================================================
+
+The Liberty models are made from the routed layout with its extracted
+parasitics. The SRAM timing in them comes from the kit's Liberty at each
+corner.
+
+8 Scan
+======
+
+Every register is a scan flip-flop, and the block has eight chains. Chains 0
+to 6 hold ``clk`` registers and chain 7 holds ``hclk`` registers. No chain
+changes clock. In shift mode ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 20 MHz. The clock gates pass the clock while ``scan_en`` is 1,
+and the reset synchronizers are bypassed while ``test_mode`` is 1. The SRAMs
+are not in the chains, and their BIST ports are tied inactive. The chains are
+stitched after placement, so their order follows the layout, and their
+lengths are reported in the run record of each layout.

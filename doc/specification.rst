@@ -1,0 +1,715 @@
+==============================
+ntn_sync_engine: Specification
+==============================
+
+1 Design
+========
+
+``ntn_sync_engine`` removes the predicted satellite Doppler from the
+1.92 Msps downlink sample stream of an NB-IoT NTN modem, and searches the
+NSSS of subframe 9 for the cell ID, the frame offset within an 80 ms window
+and a residual Doppler rate. It is one flat block in IHP SG13G2 and closes at
+122.88 MHz at the slow corner (1.08 V, 125 C). One netlist is built into two
+outlines. Revision A is an L-shaped block, and revision B is the same L with
+a strip taken off the east side of its upper arm.
+
+Samples enter at the notch of the L. A second-order NCO rotates them by the
+predicted Doppler, and the rotated samples leave on the west edge 6 cycles
+after they entered. The same rotated stream feeds a 12-bin DFT, which writes
+the 132 NSSS resource elements (REs) of each subframe 9 into one of two
+ping-pong buffers. When a capture is complete the correlator lanes read the
+buffer, one RE per cycle, and each lane correlates the REs against one cell ID
+per pass. Each correlation is rotated by two trial rate ramps and added into
+one of eight accumulator banks by read-modify-write. After the eighth capture
+a sweep reads the banks and the peak tracker reports the best cell ID, frame
+offset and ramp.
+
+The Doppler predictor runs once per frame, ahead of subframe 9. It propagates
+the satellite state vector written over the register port to the start of
+subframe 9 and computes the NCO's frequency and rate words. Everything except
+the register port runs on ``clk``. The register port runs on ``hclk``, which
+is asynchronous.
+
+2 Units
+=======
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are
+instantiated only through the wrappers ``sram_512x64``, ``sram_256x32``,
+``clock_gate``, ``sync_bit``, ``toggle_sync`` and ``reset_sync``. The units
+are listed in the table below. The cell figures are estimates made before
+synthesis and leave out the clock tree, repair and hold cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 55 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``ahb_regs``
+     - hclk
+     - AHB-Lite slave, registers, interrupt, hclk side of each crossing
+     - 2,000
+   * - ``capture_sequencer``
+     - clk
+     - frame and subframe count, windows and captures, clock-gate enables,
+       search cycle counter, clk side of each crossing
+     - 800
+   * - ``gnss_timebase``
+     - clk
+     - epoch tag latch, cycle count since the epoch, time valid flag
+     - 300
+   * - ``doppler_predictor``
+     - clk
+     - state propagation, range rate and range acceleration, NCO words,
+       one pipelined multiplier for all products, Newton reciprocal
+       square root
+     - 5,000
+   * - ``precomp_rotator``
+     - clk
+     - second-order NCO, sine and cosine table, complex multiply, output
+       register
+     - 2,500
+   * - ``subcarrier_extractor``
+     - clk
+     - cyclic prefix removal, 12-bin DFT on half-subcarrier bins, one
+       time-multiplexed complex multiplier
+     - 2,500
+   * - ``re_buffer``
+     - clk
+     - two 256x32 SRAMs used as ping-pong buffers
+     - 300
+   * - ``search_controller``
+     - clk
+     - pass sequence, RE read, pipelined broadcast to the lanes
+     - 800
+   * - ``correlator_lane`` (LANES)
+     - clk
+     - Zadoff-Chu phase recursion, Hadamard sign, complex multiply, four
+       cyclic-shift accumulators, drain chain stage
+     - 3,000 each
+   * - ``ramp_rotator``
+     - clk
+     - one complex multiplier used for both ramps, scaling to 16 bits
+     - 2,000
+   * - ``bank_crossbar``
+     - clk
+     - routes each update to its bank, paced and pipelined
+     - 700
+   * - ``accumulator_bank`` (8)
+     - clk
+     - one 512x64 SRAM, read-modify-write pipeline with forwarding, sweep
+       read
+     - 700 each
+   * - ``peak_tracker``, ``result_port``
+     - clk
+     - metric and maximum during the sweep, 4-word result queue
+     - 900
+
+The estimates add up to 23,400 + 3,000 x LANES cells, which is 35,400 at
+four lanes, 41,400 at six and 47,400 at eight. The requirement is about
+32,000 placed cells, and the lane count moves the size most. LANES (4 to 8)
+is therefore set after the trial synthesis to the value whose placed count
+comes nearest to 32,000. The lane is the unit to make small, by its
+Zadoff-Chu phase precision and by a three-multiplier complex product. Each
+such choice is judged by the detection margin in the reference model and
+removes no function. If four lanes still miss the size, the planned size is
+corrected.
+
+3 Search schedule
+=================
+
+3.1 Passes
+----------
+
+A capture is the 132 REs of one subframe 9, stored as ``{Q[15:0], I[15:0]}``
+at address n = 12 (l - 3) + k for symbol l (3 to 13) and bin k (0 to 11). The
+search makes P = ceil(504 / LANES) passes over the capture. In pass p, lane l
+takes the cell c = p x LANES + l, with root u = (c mod 126) + 3 and Hadamard
+row q = floor(c / 126), following 3GPP TS 36.211, section 10.2.7.2.1. A lane
+whose c is 504 or more is idle in the last pass and issues no update. This
+happens only at LANES = 5, where lane 4 of pass 100 would take c = 504.
+
+Each pass reads n = 0 to 131 once, one RE per cycle, and all lanes see the
+same RE. Passes follow each other without a gap. A lane multiplies RE(n) by
+b_q(n mod 128) and by the conjugate Zadoff-Chu value e^(+j 2 pi p(n) / 131),
+where p(n) = u n (n + 1) / 2 mod 131 comes from a recursion of two mod-131
+additions per RE. The product is added into four accumulators, accumulator k
+after a rotation by (+j)^(k n mod 4). This rotation removes the transmitted
+cyclic shift e^(-j 2 pi k n / 4), and accumulator k then holds the
+correlation for shift k.
+
+At the end of a pass the four sums of each lane move to holding registers
+and drain through a chain across the lanes during the next pass. The ramp
+rotator issues two updates for each correlation, and the chain moves one
+correlation in two cycles. A pass holds 4 x LANES correlations, and its
+drain takes 8 x LANES cycles, at most 64 of the 132.
+
+3.2 Cycle budget
+----------------
+
+The search of a capture runs from the subframe strobe that ends subframe 9
+to the last bank write of that capture, and must take at most
+70,200 / LANES cycles. The passes take 132 x P cycles. The rest of the
+budget covers the extractor's last bins, the RE read and broadcast latency,
+the lane pipeline, and the drain of the last pass through the ramp rotator,
+crossbar and banks. The budget for each lane count is derived in the table
+below.
+
+=====  ================  =====  ===============  ===============  ==========
+LANES  Budget (cycles)   P      Passes (cycles)  Fill and drain   Idle lanes
+                                                 allowance        last pass
+=====  ================  =====  ===============  ===============  ==========
+4      17,550            126    16,632           918              0
+5      14,040            101    13,332           708              1
+6      11,700            84     11,088           612              0
+7      10,028            72     9,504            524              0
+8      8,775             63     8,316            459              0
+=====  ================  =====  ===============  ===============  ==========
+
+The last drain alone takes 8 x LANES cycles (32 to 64), and the allowance
+leaves at least 395 cycles for the extractor tail and the pipeline latencies.
+The figure at LANES = 7 is rounded down from 10,028.6.
+
+4 Ramp rotation, crossbar and banks
+===================================
+
+4.1 Bank mapping
+----------------
+
+Capture m (0 to 7) is subframe 9 of the m-th frame of a window. Under frame
+offset hypothesis f, that frame carries the NSSS when m + f is even, with
+cyclic shift k = ((m + f) mod 8) / 2. The correlation for shift k is therefore
+added into bank f = (2k - m) mod 8, at the word addressed by the cell ID. Each
+capture updates four banks, the even ones for even m and the odd ones for odd
+m. The first update of a bank in a window comes from capture 0 or capture 1.
+Updates from m < 2 therefore overwrite and later ones add with 16-bit
+saturation.
+
+The ramp rotator multiplies each correlation by the phase of ramp r for
+capture m, theta_r(m) = RAMP_RATE_r x m^2 x 2^-16 turns. It does ramp 0 and
+then ramp 1 in consecutive cycles, and issues two half-word updates to the
+same word. The bank word is laid out as shown in the table below.
+
+=======  ===========
+Bits     Content
+=======  ===========
+15:0     ramp 0, I
+31:16    ramp 0, Q
+47:32    ramp 1, I
+63:48    ramp 1, Q
+=======  ===========
+
+Words 504 to 511 are not written or read, and their power-up contents cannot
+reach the sweep.
+
+4.2 Bank schedule
+-----------------
+
+Each bank is a single-port 512x64 SRAM with alternate read and write slots.
+Reads are issued on even slots and writes on odd slots, and the crossbar
+paces each bank to one update every two cycles. The table below follows the
+two updates of one word from edge t, where the ramp 0 update is read.
+
+======  =================================  =================================
+Edge    Ramp 0 update                      Ramp 1 update
+======  =================================  =================================
+t       read issued
+t+1     SRAM data captured
+t+2     sum and forwarding compare         read issued
+        registered
+t+3     sum written                        SRAM data captured, stale for
+                                           this word
+t+4                                        forwarded ramp 0 half taken, sum
+                                           registered
+t+5                                        sum written
+======  =================================  =================================
+
+The ramp 1 update reads the word before the ramp 0 sum is written, and it
+takes that sum from the forwarding register. The add, saturation and
+forwarding compare fit in one cycle. An update is written within 5 cycles
+of its read, which an assertion in the bank pipeline checks. Nothing but wire
+lies between an SRAM output and its capture register (section 8.2).
+
+Each capture sends 4 x LANES correlations per pass to four banks, one
+correlation for each shift. A bank therefore receives LANES correlations, or
+2 x LANES updates, per pass. At two cycles per update that is at most 32 of
+the 132 cycles.
+
+4.3 Sweep
+---------
+
+After capture 7 the peak tracker reads banks 0 to 7 in turn, words 0 to 503,
+over a return bus, which is 4,032 reads. For each ramp it forms the metric
+I^2 + Q^2 as an unsigned 32-bit value, which cannot overflow because the
+largest value is 2 x 2^30. It keeps the maximum by a strict greater-than in
+the order bank, cell, ramp 0 then ramp 1, and the first maximum wins. The peak
+record goes to the result port and to PEAK_CELL and PEAK_METRIC, and
+IRQ_STATUS.WINDOW_DONE is set.
+
+5 Doppler prediction
+====================
+
+The satellite state vector (ECEF position, velocity and acceleration at an
+epoch, with the epoch's GNSS time), the UE position and the carrier are
+written into staged registers and copied into the ``clk`` domain by COMMIT.
+At the subframe 8 strobe the predictor propagates the state to the start of
+subframe 9, taken as 122,880 cycles (1 ms) later. The target time is the last
+epoch tag in milliseconds plus (cycles since that epoch + 122,880) / 122,880
+ms, and the state is propagated over the difference between the target time
+and the state vector's epoch. The predictor runs only when both the
+configuration and the GNSS time are valid.
+
+With d = r_sat - r_ue, v the satellite velocity and a its acceleration, the
+range rate is d.v / abs(d) and the range acceleration is
+(v.v + d.a - (d.v)^2 / abs(d)^2) / abs(d). Both are scaled by the carrier to
+the NCO words. All products go through one pipelined multiplier, and the
+reciprocal square root is a normalized Newton iteration from a small seed
+table. The prediction must end before the subframe 9 strobe, for which the
+port rules grant at least 4,096 cycles.
+
+The NCO words have the resolution and range given in the table below, for the
+sample rate fs = 1.92 MHz.
+
+===========  ==========================  ====================  ===================
+Word         Unit                        Resolution            Range
+===========  ==========================  ====================  ===================
+``F`` (48)   2^-48 turn per sample       6.8 nHz               +/- 960 kHz
+``R`` (24)   2^-48 turn per sample^2     0.0131 Hz/s           +/- 109.9 kHz/s
+===========  ==========================  ====================  ===================
+
+The sign convention and the accuracy against a double-precision computation
+are stated in section 13.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks and modes
+--------------------
+
+The two clocks are given in the table below. They are asynchronous to each
+other in both modes.
+
+=====  =============  ===========  ====================================
+Clock  Functional     Scan shift   Domain
+=====  =============  ===========  ====================================
+clk    122.88 MHz,    20 MHz,      sample path, search, predictor,
+       8.14 ns        50 ns        result port, chains 0 to 6
+hclk   48 MHz,        20 MHz,      register port, interrupt, chain 7
+       20.833 ns      50 ns
+=====  =============  ===========  ====================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
+are 1. Every register is a scan flip-flop. There are eight chains, and chain
+7 holds only ``hclk`` registers. No chain crosses a clock. Each lane, each
+bank pipeline, the ramp rotator with the crossbar, the predictor and the
+extractor have their own clock gate (``sg13g2_slgcp_1`` behind
+``clock_gate``), with the test enable driven by ``scan_en``. The engine is
+therefore gated off between subframes 9. The SRAMs' BIST ports are tied
+inactive and their ``A_DLY`` is tied to 1.
+
+6.2 Resets
+----------
+
+``hresetn`` follows the AMBA convention. It is asserted asynchronously,
+released synchronously to ``hclk`` by the fabric, and reaches the ``hclk``
+registers without a synchronizer. Its release is timed by recovery and
+removal checks. ``rst_n`` is asserted asynchronously and is released into the
+``clk`` domain through ``reset_sync``, which the tester bypasses in test mode.
+
+Each reset also reaches the other domain through a two-flop synchronizer, and
+there it clears that domain's side of the crossings synchronously. A clear
+that is synchronous to the receiving clock cannot release a held AHB transfer
+inside the fabric's setup window. Commands and acknowledges cross as toggles
+through ``toggle_sync``, which has one stage more than the reset synchronizer
+and is masked while the far reset is seen. A toggle that falls because the
+far side was reset is therefore never taken as a new event. The minimum reset
+lengths, and the outcome of each reset alone, are given in "ntn_sync_engine:
+Ports and Registers", section 5.
+
+A reset of ``clk`` alone makes the configuration and the GNSS time invalid. A
+reset of ``hclk`` alone makes the configuration invalid and stops windows,
+because a copy in flight may have taken part of a cleared staged set. Windows
+and predictions run only while STATUS.CONFIG_VALID and STATUS.TIME_VALID are
+both 1.
+
+6.3 Configuration and status crossings
+--------------------------------------
+
+The configuration is written into staged registers in the ``hclk`` domain and
+reaches the ``clk`` domain only through COMMIT. The ``clk`` side copies the
+whole staged set in one cycle, and only while the predictor is idle. A staged
+write or a further COMMIT is held with wait states until the copy is
+acknowledged. The set therefore cannot change while it is copied. Status bits
+cross back through ``sync_bit``, and results cross by request and acknowledge
+with the data held stable. The detailed design is in section 14.
+
+7 Ports
+=======
+
+The ports are grouped by interface in the table below. Each port, register,
+record and reset rule is given in "ntn_sync_engine: Ports and Registers", and
+the pin sides and layers in "ntn_sync_engine: Integration Notes".
+
+======================  ====  =====  =========================================
+Interface               Pins  Clock  Ports
+======================  ====  =====  =========================================
+samples from DFE        25    clk    ``sample_in_i``, ``sample_in_q``,
+                                     ``sample_in_valid``
+samples to demodulator  25    clk    ``sample_out_i``, ``sample_out_q``,
+                                     ``sample_out_valid``
+AHB-Lite slave          86    hclk   ``hsel`` to ``hresp``
+interrupt               1     hclk   ``irq``
+result stream           34    clk    ``result_valid``, ``result_data``,
+                                     ``result_ready``
+modem timer             2     clk    ``timer_frame_strobe``,
+                                     ``timer_subframe_strobe``
+GNSS baseband           25    clk    ``gnss_epoch_strobe``, ``gnss_time_tag``
+clocks and resets       4     \-     ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+test                    18    both   ``scan_en``, ``test_mode``, ``scan_in``,
+                                     ``scan_out``
+======================  ====  =====  =========================================
+
+The block has 220 signal pins.
+
+8 Timing budgets
+================
+
+8.1 Port budgets
+----------------
+
+The external delays are maxima counted from the mean clock arrival at the
+registers, and the minima are 0 ns. The time left inside the block is the
+period less the external delay and the 0.24 ns setup uncertainty, as derived
+in the table below. For an input it holds the wire to the first register and
+that register's setup. For an output it holds the clock-to-output of the last
+register and the wire to the pin.
+
+====================  =====  =========  ========  =================
+Interface             Clock  Period     External  Left in the block
+                             (ns)       (ns)      (ns)
+====================  =====  =========  ========  =================
+samples in            clk    8.14       2.9       5.00
+samples out           clk    8.14       4.4       3.50
+result stream         clk    8.14       3.7       4.20
+timer, GNSS           clk    8.14       3.3       4.60
+AHB-Lite, in and out  hclk   20.833     9.4       11.19
+interrupt             hclk   20.833     9.4       11.19
+every port in shift   both   50         20        29.76
+====================  =====  =========  ========  =================
+
+A scan flip-flop (``sg13g2_sdfrbpq_1``) at the slow corner has a
+clock-to-output of 0.27 to 0.39 ns for clock slews up to 0.1 ns and loads up
+to 23 fF, and a setup of 0.32 ns. The tightest case is the sample output,
+where 3.50 - 0.39 = 3.1 ns remains for the wire to the west pins. The sample
+output registers are therefore placed at the mouth of the lowest west channel,
+next to the pins (section 9.3).
+
+8.2 SRAM read path
+------------------
+
+The 512x64 macro has a clock-to-output of 6.42 to 6.58 ns at the slow corner
+for clock slews up to 0.35 ns and loads up to 34 fF. The read budget from the
+SRAM clock to its capture register is derived below with the 6.6 ns figure.
+
+==================================================  ==========
+Item                                                ns
+==================================================  ==========
+clock period                                        8.14
+SRAM clock-to-output                                -6.60
+capture register setup                              -0.32
+setup uncertainty                                   -0.24
+left for the wire, before OCV                       0.98
+5% OCV on the SRAM delay                            -0.33
+left for the wire, with OCV                         0.65
+SRAM clock lead (section 8.3)                       +0.5 to +0.7
+left for the wire, with OCV and lead                1.15 to 1.35
+==================================================  ==========
+
+Less than 1 ns is left without the clock lead. The capture register sits
+at the SRAM's pins in the channel and no logic lies between them.
+
+8.3 SRAM inputs and clock lead
+------------------------------
+
+At the slow corner the SRAM inputs need a hold time of 0.85 ns (address) to
+1.05 ns (write data) for clock and data slews up to 0.1 ns, and more for
+slower clock edges. A register's clock-to-output is 0.27 to 0.39 ns. The
+shortfall of 0.46 to 0.78 ns would cost each of the 8 x 76 + 2 x 43 = 694 SRAM
+input nets one or two delay cells. Instead the SRAM clock pins are built to
+lead their pipeline registers by 0.5 to 0.7 ns, which also adds the same time
+to the read path. At the fast corner the hold is 0.34 to 0.41 ns against a
+clock-to-output of 0.12 to 0.17 ns. The lead shrinks there with the tree
+delays, to an estimated 0.2 to 0.3 ns. Hold is therefore checked at both
+corners after clock tree synthesis and the remaining nets get delay cells.
+
+The lead costs setup time on the SRAM inputs. The address, data and mask
+inputs have negative setup times (-1.27 to -0.07 ns). The enables do not.
+``A_MEN`` and ``A_WEN`` need up to 0.97 ns at the slowest slews and 0.31 to
+0.53 ns at 0.1 to 0.2 ns slews. For ``A_MEN`` the input path keeps
+8.14 - 0.7 - 0.39 - 0.24 - 0.53 = 6.3 ns, and the other inputs keep more.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is an L. It is a rectangle of width W and height H with
+W = 1.6 H, less a south-east corner of 0.4 W by 0.45 H that is left for the
+DFE. Its area is 0.82 W H = 1.312 H^2. Utilization is the area of the
+standard cells after routing, without fill and decap cells, divided by the
+core area less the macro area. No other definition is used in this
+repository.
+
+The derivation of the outline from the 49% utilization of revision A is given
+in the table below. The cell area is the planned 0.90 mm^2, and the outline
+is sized again from the placed cell area at RTL freeze.
+
+==========================================================  ==============
+Item                                                        Value
+==========================================================  ==============
+512x64 macro, 784.48 x 191.34 um, 8 off                     1.2008 mm^2
+256x32 macro, 416.64 x 118.78 um, 2 off                     0.0990 mm^2
+macros, M                                                   1.2998 mm^2
+standard cells                                              0.90 mm^2
+free area at 49%, 0.90 / 0.49                               1.837 mm^2
+L area, 1.837 + 1.300                                       3.137 mm^2
+H, sqrt(3.137 / 1.312)                                      1,546 um
+W, 1.6 H                                                    2,474 um
+notch, 0.4 W by 0.45 H                                      990 x 696 um
+lower arm width, 0.6 W                                      1,484 um
+upper arm height, 0.55 H                                    850 um
+==========================================================  ==============
+
+The floorplan script snaps these sizes to the 3.78 um rows and 0.48 um
+sites.
+
+9.2 Revision B
+--------------
+
+Revision B takes a strip off the east side of the upper arm, the full height
+of the arm and 5% of the L's area. Its width is 0.05 x 0.82 W H / 0.55 H =
+0.0745 W. The result is derived in the table below.
+
+================================================  ==============
+Item                                              Value
+================================================  ==============
+strip, 0.0745 W by 0.55 H                         184.4 x 850 um
+strip area                                        0.157 mm^2
+upper arm width                                   2,290 um
+L area                                            2.980 mm^2
+free area, 2.980 - 1.300                          1.680 mm^2
+loss of free area, 0.157 / 1.837                  8.5%
+utilization, 0.90 / 1.680                         53.6%
+================================================  ==============
+
+The requirements quote 11% less free area and 55% utilization. Those figures
+hold only when the strip is 11% of the free area, that is when the free area
+is 0.05 / 0.11 of the L. With 1.30 mm^2 of macros that means an L of 2.38
+mm^2 and 0.53 mm^2 of cells. This design has more cell area for its macros,
+so the loss is 8.5% and the utilization 53.6%. In general the utilization of
+revision B is 0.49 / (1 - 0.05 L / (L - M)). This specification takes the
+derived figure, reports it for each run, and holds revision B at or below
+55%.
+
+9.3 Regions
+-----------
+
+The regions follow the data flow, as listed in the table below. Their sizes
+are redone from the first synthesis so that no region is over 65% local
+density at placement.
+
+=====================  ===================================================
+Region                 Contents
+=====================  ===================================================
+west column            six banks in three facing pairs, with their capture
+                       registers and update logic in the pair channels and
+                       the sample output registers in the lowest channel
+east pair              two banks facing each other at the foot of the upper
+                       arm, flush with the east edge of each revision
+inner corner           rotator, extractor, both RE buffers, broadcast
+                       root, search controller
+centre of upper arm    most lanes, ramp rotator and crossbar root between
+                       the lanes and the bank columns
+north-east             the other lanes, and the GNSS time base at the east
+                       pins above the east pair
+north strip            AHB registers, crossings, sequencer, predictor,
+                       peak tracker, result port
+=====================  ===================================================
+
+The 512x64 macros have all signal pins on the lower edge on Metal2, and
+they block Metal1 to Metal4. Metal5, which runs east to west, is the only
+signal layer over them. The crossbar therefore reaches the west column along
+the channels, and the broadcast to the lanes turns around the notch corner.
+Both buses are pipelined. Macros use the R0 and MX orientations only and sit
+on the manufacturing grid. Their halos are at least 20 um on each face that
+has pins or meets standard cells, and channel mouths are kept open with soft
+blockages. Pins and macros are placed by scripts that find objects by query.
+
+9.4 Bank column
+---------------
+
+In each pair the MX bank lies below the R0 bank, with both pin edges facing
+the channel between them. The back faces of neighbouring pairs have no pins
+and are placed about 10 um apart. The column height is derived in the table
+below.
+
+=================================================  ==========
+Item                                               um
+=================================================  ==========
+six banks, 6 x 191.34                              1,148.0
+three channels, 3 x 120                            360.0
+two back-to-back gaps, 2 x 10                      20.0
+stack                                              1,528.0
+H, both revisions                                  1,546.2
+left at the north and south edges together         18.1
+=================================================  ==========
+
+Revision B changes only the east edge of the upper arm. H and the column
+are the same in both outlines. A 120 um channel with 20 um halos keeps
+(120 - 40) / 3.78 = 21 rows for capture registers and update logic. With
+40 um between back-to-back banks the stack would be 1,588 um and would not
+fit. The column is 5 + 784.48 + 20 = 810 um wide, about 0.33 W.
+
+The stack sets a floor of about 1,538 um on H, with 5 um at each edge. At
+1.6:1 and 49% that floor is reached at 0.884 mm^2 of cells. If the placed
+cell area at RTL freeze is smaller, H is held at the floor and the
+utilization of revision A is derived and reported below 49%.
+
+The east pair takes 2 x 191.34 + 120 = 503 um of the 850 um of the upper
+arm. It spans x = 1,689 to 2,474 um in revision A and x = 1,505 to 2,290 um
+in revision B. In both it lies east of the lower arm's edge at 1,484 um.
+The floorplan run places the macros in both outlines and checks the halos,
+the channels and the global-route overflow.
+
+10 Power grid
+=============
+
+The block's grid uses Metal1, Metal5 and TopMetal1. TopMetal1 straps run
+north to south over the whole L and are the block's supply pins. They are
+10 um wide, VDD and VSS alternate 50 um apart, and each net repeats every
+100 um. Metal1 carries the cell rails (0.44 um wide), which connect to the
+TopMetal1 straps of their net through via stacks. Over each SRAM, two
+VDD and VSS pairs of Metal5 straps, 4 um wide, cross the macro's Metal4
+supply pins, which leaves about 90% of the Metal5 tracks over the banks for
+signals. The block has no TopMetal2 shape, because that layer belongs to the
+chip.
+
+Static IR drop is at most 2.5% per rail, which is 27 mV at 1.08 V. Sign-off
+feeds the grid only where the assumed chip TopMetal2 grid crosses the block's
+straps, and that grid is given in "ntn_sync_engine: Integration Notes". The
+margins are derived in the table below from the sheet and via resistances of
+the kit's technology LEF.
+
+==========================================================  ==========
+Item                                                        Value
+==========================================================  ==========
+TopVia2 array under one crossing, 25 cuts of 2.2 ohm        0.088 ohm
+TopMetal1 strap, 50 um to the nearest feed, 0.021 ohm/sq    0.105 ohm
+Metal1 rail, 100 um between straps, 0.135 ohm/sq            30.7 ohm
+current in 100 um of rail that drops 27 mV                  7.0 mA
+==========================================================  ==========
+
+A rail fed from both ends with its current drawn evenly drops I R / 8, which
+is where the 7.0 mA comes from. That is far more than the few cells on
+100 um of row can draw. The drop is set by the via stacks and the macro
+grid. Sign-off computes it from the activity of the workload run.
+
+11 Sample front end
+===================
+
+This section holds the design of the rotator, the sine and cosine table, the
+subcarrier extractor and the RE buffers.
+
+12 Search datapath
+==================
+
+This section holds the design of the search controller, the correlator
+lanes, the ramp rotator, the crossbar, the accumulator banks and the peak
+tracker.
+
+13 Doppler predictor
+====================
+
+This section holds the design of the predictor, its sign convention and its
+accuracy bound.
+
+14 Control and crossings
+========================
+
+This section holds the design of the register port, the capture sequencer,
+the GNSS time base, the result port and the clock-domain crossings.
+
+15 Reference model
+==================
+
+This section holds the bit-exact Python model, its NSSS generator and the
+test cases that it writes.
+
+16 Verification and sign-off
+============================
+
+16.1 Reference model and testbench
+----------------------------------
+
+The specification and a bit-exact Python model (``model/ntnmodel``) come
+before the RTL. The model's NSSS generator follows the sequence and OFDM
+definitions of 3GPP TS 36.211, sections 10.2.7.2 and 10.2.7.1. A sign or
+bin error common to the model and the RTL therefore still fails. The
+self-checking top-level testbench in ``tb/`` is written from the
+specification by an engineer other than the RTL's author. Its runs are listed
+in the table below.
+
+======================  ======================================================
+Run                     What it shows
+======================  ======================================================
+``test=workload``       sustained windows, search cycles counted at the ports
+                        and checked against SEARCH_CYCLES, LANES from INFO,
+                        sample latency, activity for power
+``test=nsss``           generated NSSS for frames 0, 2, 4 and 6 at each
+                        offset, true cell and offset found, cell 0 as the true
+                        cell
+``test=reset_clk``      ``rst_n`` alone at 100 ns in mid-traffic and in each
+                        cycle of a crossing, access in the first cycle after
+                        it
+``test=reset_hclk``     ``hresetn`` alone at 2 cycles in mid-traffic and
+                        during a COMMIT copy, access in the first cycle after
+                        release
+``test=reset_both``     both resets together at their minimum lengths from a
+                        random start state
+``test=commit``         COMMIT at each cycle offset across a predictor run,
+                        and back-to-back COMMITs
+``test=gnss_time``      subframes 9 before the first epoch strobe after a
+                        ``clk`` reset, with no prediction and no window
+``test=result_stall``   ``result_ready`` low for longer than a window, whole
+                        records dropped, overflow bit sticky
+``test=registers``      register map, access errors, W1C and interrupt
+======================  ======================================================
+
+The workload run prints ``FIGURE search_cycles N``, ``FIGURE lanes N`` and
+``FIGURE sample_latency_cycles N``. The limits hold their product
+(search cycles times lanes, at most 70,200) and the latency (at most 7).
+
+16.2 Unit tests and proofs
+--------------------------
+
+Each unit has its own testbench in ``tests/units`` against the model. The
+search schedule is also tested in the model at LANES = 4 to 8, for the pass
+count, the idle lanes and the cycle bound. The bank's read-to-write bound
+and forwarding are proved by ``formal/accumulator_bank.sby`` on smtbmc with
+z3, because the sums are 64-bit words.
+
+16.3 Sign-off
+-------------
+
+Sign-off is ``signoff run signoff/ntn_sync_engine.toml``, and revision B is
+signed off with ``-D revision=b``. The limits are the specification's, in
+``signoff/ntn_sync_engine.limits.toml``. The project's own scripts measure
+what the command does not: the utilization of both revisions, the revision B
+pin comparison, the scan shift through every chain, a four-state reset
+simulation in Icarus, the absence of TopMetal2, flat timing, and the placed
+design's floorplan and scan targets. The records in ``runs/`` cover each run
+that decided something. None of these runs had been made when this
+specification was written.

@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# common.tcl : kit views and settings shared by every stage
+# -----------------------------------------------------------------------------
+set top       ntn_sync_engine
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set stage_dir $::env(STAGE_DIR)
+set revision  $::env(REVISION)
+file mkdir $stage_dir
+
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Kit views
+# =============================================================================
+set bank_master   RM_IHPSG13_1P_512x64_c2_bm_bist
+set buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set tech_lef  $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
+                    $sram_root/lef/$bank_master.lef \
+                    $sram_root/lef/$buffer_master.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $sram_root/lib/${bank_master}_slow_1p08V_125C.lib \
+                    $sram_root/lib/${buffer_master}_slow_1p08V_125C.lib]
+
+proc read_libraries {} {
+    global slow_libs
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+# =============================================================================
+# Layers
+# =============================================================================
+set signal_layers  Metal1-Metal5
+set supply_layers  {Metal5 TopMetal1}
+
+# Cells that repair and placement must not pick
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# =============================================================================
+# Timing setup
+# =============================================================================
+proc load_timing {mode} {
+    global platform
+    source $platform/setRC.tcl
+    read_sdc constraints/$mode.sdc
+}

@@ -1,0 +1,34 @@
+// ---------------------------------------------------------------------------
+// sram_256x32.sv : single-port 256x32 SRAM macro wrapper
+// ---------------------------------------------------------------------------
+module sram_256x32 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [31:0] write_data,
+    output logic [31:0] read_data
+);
+
+    // BIST port is unused, A_DLY must stay at 1
+    RM_IHPSG13_1P_256x32_c2_bm_bist macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+endmodule

@@ -1,0 +1,408 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# -----------------------------------------------------------------------------
+# Usage: DATABASE=FILE.odb REVISION=a openroad -exit scripts/check_floorplan.tcl
+# Exits 1 on any miss.
+
+set database $::env(DATABASE)
+set revision $::env(REVISION)
+set misses 0
+
+proc miss {message} {
+    global misses
+    puts "check_floorplan: MISS $message"
+    incr misses
+}
+proc note {message} {
+    puts "check_floorplan: $message"
+}
+
+if {![file exists $database]} {
+    puts "check_floorplan: MISS no database $database"
+    exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Targets
+# =============================================================================
+set utilization_limit [dict get {a 49.0 b 55.0} $revision]
+set aspect            1.6
+set notch_width       0.40
+set notch_height      0.45
+set strip_width       0.0745
+set min_halo          20.0
+set min_channel       120.0
+set east_clearance    50.0
+set signal_top        Metal5
+set supply_layers     {Metal1 Metal5 TopMetal1}
+set tolerance         0.01
+
+set expected_sides {
+    {^sample_in_}                                               notch {Metal3}
+    {^sample_out_}                                              west  {Metal3}
+    {^(hsel|haddr|htrans|hwrite|hsize|hwdata|hready)(\[|$)}     north {Metal2 Metal4}
+    {^(hrdata|hreadyout|hresp|irq)(\[|$)}                       north {Metal2 Metal4}
+    {^(result_|timer_)}                                         north {Metal2 Metal4}
+    {^(clk|rst_n|hclk|hresetn)$}                                north {Metal2 Metal4}
+    {^gnss_}                                                    east  {Metal3}
+    {^(scan_en|test_mode|scan_in|scan_out)(\[|$)}               south {Metal2 Metal4}
+}
+
+# Flow settings, as the stage scripts take them
+set env(STAGE_DIR) [file dirname $database]
+set env(THREADS)   [expr {[info exists env(THREADS)] ? $env(THREADS) : 1}]
+source [file dirname [info script]]/../flow/common.tcl
+if {$signal_layers ne "Metal1-$signal_top"} {
+    miss "flow routes signals on $signal_layers, not Metal1-$signal_top"
+}
+if {[lsort $supply_layers] ne [lsort {Metal5 TopMetal1}]} {
+    miss "flow supply layers are $supply_layers"
+}
+set supply_layers {Metal1 Metal5 TopMetal1}
+
+# =============================================================================
+# Outline
+# =============================================================================
+proc polygon_points {polygon} {
+    global dbu
+    set vector [$polygon getPoints]
+    set points {}
+    for {set i 0} {$i < [$vector size]} {incr i} {
+        set point [$vector get $i]
+        lappend points [list [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]]
+    }
+    if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} {
+        set points [lrange $points 0 end-1]
+    }
+    return $points
+}
+
+set points [polygon_points [$block getDieAreaPolygon]]
+set die [$block getDieArea]
+set die_right  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+if {[llength $points] != 6} {
+    miss "die has [llength $points] vertices, not the 6 of an L"
+    puts "check_floorplan: FAIL (no L-shaped outline to check against)"
+    exit 1
+}
+if {1} {
+    set xs [lsort -unique -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -unique -real [lmap point $points {lindex $point 1}]]
+    set notch_x [lindex $xs 1]
+    set notch_y [lindex $ys 1]
+    if {[lsearch -exact $points [list $die_right 0.0]] >= 0 || [lsearch -exact $points [list $notch_x $notch_y]] < 0} {
+        miss "the cut corner of the L is not the south-east one"
+    }
+}
+set width [expr {$notch_x / (1.0 - $notch_width)}]
+set east_b [expr {$width * (1.0 - $strip_width)}]
+set east_expected [expr {$revision eq "b" ? $east_b : $width}]
+foreach {name value target} [list \
+        "aspect W/H"          [expr {$width / $die_height}]           $aspect \
+        "notch height / H"    [expr {$notch_y / $die_height}]         $notch_height \
+        "east edge / W"       [expr {$die_right / $width}]            [expr {$east_expected / $width}]] {
+    if {abs($value - $target) > $tolerance * $target} {
+        miss [format "%s is %.4f, target %.4f" $name $value $target]
+    }
+}
+note [format "outline W %.2f um, H %.2f um, notch %.2f x %.2f um, east edge %.2f um (revision %s)" \
+          $width $die_height [expr {$width - $notch_x}] $notch_y $die_right $revision]
+
+proc in_notch {x1 y1 x2 y2} {
+    global notch_x notch_y
+    return [expr {$x2 > $notch_x + 1e-6 && $y1 < $notch_y - 1e-6}]
+}
+
+# =============================================================================
+# Utilization, as free core area over standard cells
+# =============================================================================
+set core_area 0.0
+set core_points [polygon_points [$block getCoreAreaPolygon]]
+set count [llength $core_points]
+for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $core_points $i] ax ay
+    lassign [lindex $core_points [expr {($i + 1) % $count}]] bx by
+    set core_area [expr {$core_area + ($ax * $by - $bx * $ay) / 2.0}]
+}
+set core_area [expr {abs($core_area)}]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros {}
+set cells  {}
+set plain_flops 0
+set scan_flops  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    set name [$master getName]
+    if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+    if {[string match sg13g2_sdf* $name]} {
+        incr scan_flops
+    } elseif {[string match sg13g2_df* $name]} {
+        incr plain_flops
+    }
+}
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+note [format "utilization %.1f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), limit %.1f %%" \
+          $utilization $cell_area $core_area $macro_area $utilization_limit]
+if {$utilization > $utilization_limit} {
+    miss [format "utilization %.1f %% over %.1f %%" $utilization $utilization_limit]
+}
+
+# =============================================================================
+# Macros: orientation, grid, halo, channels
+# =============================================================================
+set boxes {}
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    lappend boxes [list $name $x1 $y1 $x2 $y2 $orient [[$inst getMaster] getName]]
+    if {$orient ni {R0 MX}} {
+        miss "macro $name is $orient, not R0 or MX"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        miss "macro $name is off the 5 nm manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        miss "macro $name is not fixed"
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        miss "macro $name has no halo"
+    } else {
+        foreach side [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                           [expr {[$halo xMax] - [$box xMax]}] [expr {[$halo yMax] - [$box yMax]}]] {
+            if {$side < $min_halo * $dbu} {
+                miss [format "macro %s halo %.2f um under %.0f um" $name [expr {$side / double($dbu)}] $min_halo]
+                break
+            }
+        }
+    }
+    if {$x1 < 0 || $y1 < 0 || $x2 > $die_right || $y2 > $die_height || [in_notch $x1 $y1 $x2 $y2]} {
+        miss "macro $name lies outside the die"
+    }
+}
+foreach first $boxes {
+    foreach second $boxes {
+        lassign $first  name_a ax1 ay1 ax2 ay2 orient_a master_a
+        lassign $second name_b bx1 by1 bx2 by2 orient_b master_b
+        if {$name_a eq $name_b || $ax2 <= $bx1 || $bx2 <= $ax1} {
+            continue
+        }
+        if {$ay1 < $by2 && $by1 < $ay2} {
+            if {[string compare $name_a $name_b] < 0} {
+                miss "macros $name_a and $name_b overlap"
+            }
+            continue
+        }
+        # a below b: a channel when a's pins face up (MX) or b's face down (R0)
+        if {$ay2 <= $by1 && $master_a eq $master_b && ($orient_a eq "MX" || $orient_b eq "R0")} {
+            set gap [expr {$by1 - $ay2}]
+            set limit [expr {[string match *512x64* $master_a] ? $min_channel : 2 * $min_halo}]
+            if {$gap < $limit} {
+                miss [format "pin channel between %s and %s is %.2f um, under %.0f um" $name_a $name_b $gap $limit]
+            }
+        }
+    }
+}
+note "[llength $macros] macros, orientations [lsort -unique [lmap box $boxes {lindex $box 5}]]"
+
+# =============================================================================
+# Keep-outs: notch, die, macro halos
+# =============================================================================
+set intruders 0
+foreach inst $cells {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    if {![$inst isPlaced]} {
+        miss "cell [$inst getName] is not placed"
+        incr intruders
+        continue
+    }
+    if {$x1 < 0 || $y1 < 0 || $x2 > $die_right || $y2 > $die_height || [in_notch $x1 $y1 $x2 $y2]} {
+        miss "cell [$inst getName] lies outside the L"
+        incr intruders
+    }
+    foreach macro $boxes {
+        lassign $macro name mx1 my1 mx2 my2
+        if {$x2 > $mx1 - $min_halo && $x1 < $mx2 + $min_halo && $y2 > $my1 - $min_halo && $y1 < $my2 + $min_halo} {
+            miss "cell [$inst getName] within $min_halo um of macro $name"
+            incr intruders
+        }
+    }
+    if {$intruders > 20} {
+        miss "more than 20 cells in keep-outs, stopped listing"
+        break
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[in_notch [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                  [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]} {
+        miss "row [$row getName] enters the notch"
+    }
+}
+note "[llength $cells] placed cells checked against notch and halos"
+
+# =============================================================================
+# Pins: sides, layers, clearance from the revision B edge
+# =============================================================================
+proc pin_side {x1 y1 x2 y2} {
+    global die_right die_height notch_x notch_y
+    set eps 0.01
+    if {abs($y2 - $die_height) < $eps} { return north }
+    if {abs($y1) < $eps}               { return south }
+    if {abs($x1) < $eps}               { return west }
+    if {abs($x2 - $die_right) < $eps && $y1 >= $notch_y - $eps} { return east }
+    if {abs($x2 - $notch_x) < $eps && $y2 <= $notch_y + $eps}   { return notch }
+    return inside
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set kind [[$bterm getNet] getSigType]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x1 [expr {[$box xMin] / double($dbu)}]
+            set y1 [expr {[$box yMin] / double($dbu)}]
+            set x2 [expr {[$box xMax] / double($dbu)}]
+            set y2 [expr {[$box yMax] / double($dbu)}]
+            if {$kind in {POWER GROUND}} {
+                if {$layer ne "TopMetal1"} {
+                    miss "supply pin $name on $layer, not TopMetal1"
+                }
+                continue
+            }
+            set side [pin_side $x1 $y1 $x2 $y2]
+            set found 0
+            foreach {pattern expected layers} $expected_sides {
+                if {[regexp $pattern $name]} {
+                    set found 1
+                    if {$side ne $expected} {
+                        miss "port $name on the $side side, not $expected"
+                    }
+                    if {$layer ni $layers} {
+                        miss "port $name on $layer, not [join $layers { or }]"
+                    }
+                    break
+                }
+            }
+            if {!$found} {
+                miss "port $name has no expected side"
+            }
+            if {$side in {north notch} && $x2 > $east_b - $east_clearance} {
+                miss [format "port %s at x %.2f, within %.0f um of the revision B edge" $name $x2 $east_clearance]
+            }
+        }
+    }
+    if {$kind ni {POWER GROUND}} {
+        incr signal_ports
+        if {[llength [$bterm getBPins]] == 0} {
+            miss "port $name is not placed"
+        }
+    }
+}
+note "$signal_ports signal ports checked for side and layer"
+
+# =============================================================================
+# Layers of wires and supply shapes
+# =============================================================================
+set top_routing [[[$block getTech] findLayer $signal_top] getRoutingLevel]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via_layers [list]
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    lappend via_layers [[$via getTopLayer] getName]
+                    if {"TopMetal2" in $via_layers} {
+                        miss "supply via of [$net getName] reaches TopMetal2"
+                    }
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $supply_layers} {
+                    miss "supply shape of [$net getName] on $layer"
+                }
+            }
+        }
+    } else {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            foreach shape [$wire getShapes] {
+                set layer [$shape getTechLayer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
+                    miss "net [$net getName] routed on [$layer getName]"
+                    break
+                }
+            }
+        }
+    }
+}
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
+        miss "no $supply grid"
+    }
+}
+note "supply shapes on [join $supply_layers {, }] and signal wiring up to $signal_top checked"
+
+# =============================================================================
+# Scan
+# =============================================================================
+if {$plain_flops > 0} {
+    miss "$plain_flops flops are not scan flops"
+}
+if {$scan_flops == 0} {
+    miss "no scan flops"
+}
+foreach port {scan_en test_mode} {
+    if {[$block findBTerm $port] eq "NULL"} {
+        miss "no port $port"
+    }
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        if {[$block findBTerm $port] eq "NULL"} {
+            miss "no port $port"
+        }
+    }
+}
+note "$scan_flops scan flops, $plain_flops plain flops"
+
+if {$misses > 0} {
+    puts "check_floorplan: FAIL ($misses misses)"
+    exit 1
+}
+puts "check_floorplan: PASS"
+exit 0

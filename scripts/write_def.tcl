@@ -1,0 +1,6 @@
+# -----------------------------------------------------------------------------
+# write_def.tcl : DEF copy of a database for viewing
+# -----------------------------------------------------------------------------
+# Usage: DATABASE=FILE.odb DEF=FILE.def openroad -exit scripts/write_def.tcl
+read_db $::env(DATABASE)
+write_def $::env(DEF)
