@@ -72,14 +72,10 @@ set_input_delay  {*}$hclk_arrival -max 9.4 $ahb_in
 set_output_delay {*}$hclk_arrival -min 0.0 $ahb_out
 set_output_delay {*}$hclk_arrival -max 9.4 $ahb_out
 
-# hresetn is released by a register of the AHB fabric on hclk and is timed
-# for recovery and removal. Its 4.0 ns budget keeps the path into the clk
-# side synchronizer inside the crossing bound below, which counts the
-# outside delay too.
+# Both resets count from the pin. hresetn keeps its removal check against
+# hclk, and the bounds below stand in for recovery.
 set_input_delay  {*}$hclk_arrival -min 0.0 [get_ports hresetn]
-set_input_delay  {*}$hclk_arrival -max 4.0 [get_ports hresetn]
-
-# rst_n counts from the pin, since only the asynchronous bound below holds
+set_input_delay  {*}$hclk_arrival -max 0.0 [get_ports hresetn]
 set_input_delay  {*}$clk_arrival  -min 0.0 [get_ports rst_n]
 set_input_delay  {*}$clk_arrival  -max 0.0 [get_ports rst_n]
 
@@ -92,13 +88,16 @@ set_input_delay  {*}$hclk_arrival 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$hclk_arrival 0.0 [get_ports {scan_out[7]}]
 
 # =============================================================================
-# Asynchronous inputs
+# Resets
 # =============================================================================
 # rst_n is asserted at any time and released through the two-flop
 # synchronizer, so its recovery check gives way to a bound of one period
 set_max_delay 8.14 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation to a clock exists for the asynchronous reset input
 set_false_path -hold -from [get_ports rst_n]
+# hresetn also reaches the clk side synchronizer, so its recovery paths get
+# the crossing bound, which is tighter than the hclk period
+set_max_delay 8.14 -ignore_clock_latency -from [get_ports hresetn]
 
 # =============================================================================
 # Crossings between clk and hclk

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# common.tcl : kit views and settings shared by every stage
+# common.tcl : kit views and settings for every stage
 # -----------------------------------------------------------------------------
 set top       ntn_sync_engine
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -43,8 +43,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # =============================================================================
 # Timing setup
 # =============================================================================
+# A constraint that matches nothing only warns, so any warning stops the run
 proc load_timing {mode} {
     global platform
     source $platform/setRC.tcl
-    read_sdc constraints/$mode.sdc
+    tee -quiet -variable messages [list read_sdc constraints/$mode.sdc]
+    puts -nonewline $messages
+    if {[regexp {\[(WARNING|ERROR) } $messages]} {
+        error "constraints/$mode.sdc: warnings while reading"
+    }
 }

@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# A frozen outline keeps the cell area it was sized for
 if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
-    puts "floorplan: cell area $cell_area um2 from the netlist, overridden by $::env(CELL_AREA_UM2)"
+    puts [format "floorplan: sized for %s um2 of cells, the netlist has %.0f um2" $::env(CELL_AREA_UM2) $cell_area]
     set cell_area $::env(CELL_AREA_UM2)
 }
 

@@ -32,7 +32,7 @@ proc place_at {inst x y orient} {
     set box [$inst getBBox]
     $inst setLocation [expr {2 * [um $x] - [$box xMin]}] [expr {2 * [um $y] - [$box yMin]}]
     $inst setPlacementStatus FIRM
-    set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo $halo $halo]
+    odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
     # The global placer ignores halos, so each is also a hard blockage
     set box [$inst getBBox]
     odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
@@ -62,7 +62,7 @@ set buffer_height [expr {[[[lindex $buffers 0] getMaster] getHeight] / double($d
 # West column: three facing pairs, R0 above MX
 # =============================================================================
 # The pins are on the lower edge, so in a pair the MX bank below faces the
-# R0 bank above across the shared channel. Pairs meet back to back, where no
+# R0 bank above across their common channel. Pairs meet back to back, where no
 # bank has pins, with a gap of three rows. Spare height goes to the channels.
 set column_height [expr {$core_top - $core_bottom}]
 set channel [expr {floor(($column_height - 6 * $bank_height - 2 * $bank_gap) / 3.0 / $row_height) * $row_height}]

@@ -21,9 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # =============================================================================
 # TopMetal1 straps run north to south over the whole L and carry the block's
-# supply pins. TopMetal2 belongs to the chip, so the block draws none.
-# The straps stay under 5 um wide with 5 um between them, which keeps clear
-# of the kit's wide-line spacing rule.
+# supply pins. TopMetal2 belongs to the chip, so the block draws none. The
+# kit's 5 um spacing rule for wide lines (TM2.bR) is written for TopMetal2,
+# but the straps keep to it anyway: under 5 um wide, 5 um apart.
 set strap_width   4.0
 set strap_spacing 5.0
 set strap_pitch   60.48

@@ -62,7 +62,8 @@ set vertical_pitch   [expr {8 * $site_width}]
 set horizontal_pitch [expr {7 * 0.42}]
 set group_gap        24.0
 
-# Groups of one side are centred on the span, in order, with a gap between
+# Groups of one side are centred on the span, in order, with a gap between.
+# Each pin is 1 um long and lies inside the die with one end on the edge.
 proc place_side {side groups start end fixed layers pitch} {
     global group_gap
     set count [tcl::mathop::+ {*}[lmap names $groups {llength $names}]]
@@ -77,11 +78,12 @@ proc place_side {side groups start end fixed layers pitch} {
         foreach name $names {
             set layer [lindex $layers [expr {$index % [llength $layers]}]]
             set along [expr {round($position / $grid) * $grid}]
+            set inward [dict get {north -0.5 south 0.5 west 0.5 east -0.5 notch -0.5} $side]
             if {$side in {north south}} {
-                set location [list $along $fixed]
+                set location [list $along [expr {$fixed + $inward}]]
                 set size {0.20 1.00}
             } else {
-                set location [list $fixed $along]
+                set location [list [expr {$fixed + $inward}] $along]
                 set size {1.00 0.20}
             }
             place_pin -pin_name $name -layer $layer -location $location -pin_size $size

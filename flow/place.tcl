@@ -41,6 +41,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# New buffers and tie cells join the supply nets by the grid's rules
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 

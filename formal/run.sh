@@ -5,7 +5,7 @@
 set -u
 
 cd "$(dirname "$0")"
-WORK=${BUILD:-../build}/formal
+WORK=${BUILD:-../build}/formal_bank
 mkdir -p "$WORK"
 status=0
 

@@ -408,9 +408,9 @@ module ntn_sync_engine #(
     logic        [6:0]  broadcast_index;
     logic        [6:0]  broadcast_base_root;
     logic        [1:0]  broadcast_base_row;
-    logic signed [11:0] broadcast_i;
-    logic signed [11:0] broadcast_q;
-    logic signed [12:0] broadcast_sum;
+    logic signed [10:0] broadcast_i;
+    logic signed [10:0] broadcast_q;
+    logic signed [11:0] broadcast_sum;
     logic               drain_shift;
     logic               correlation_valid;
     logic        [8:0]  correlation_cell;

@@ -2,57 +2,60 @@
 // peak_tracker.sv : bank sweep and strongest hypothesis
 // ---------------------------------------------------------------------------
 module peak_tracker (
-    input  logic                   clk,
-    input  logic                   rst_n,
-    input  logic                   sweep_start,
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             sweep_start,
 
-    output logic        [7:0]      sweep_read,
-    output logic        [8:0]      sweep_address,
-    input  logic        [7:0][63:0] bank_sweep_data,
-    input  logic        [7:0]      bank_sweep_valid,
+    output logic [7:0]       sweep_read,
+    output logic [8:0]       sweep_address,
+    input  logic [7:0][63:0] bank_sweep_data,
+    input  logic [7:0]       bank_sweep_valid,
 
-    output logic                   peak_valid,
-    output logic        [8:0]      peak_cell,
-    output logic        [2:0]      peak_offset,
-    output logic                   peak_ramp,
-    output logic        [31:0]     peak_metric,
-    output logic                   sweep_busy
+    output logic             peak_valid,
+    output logic [8:0]       peak_cell,
+    output logic [2:0]       peak_offset,
+    output logic             peak_ramp,
+    output logic [31:0]      peak_metric,
+    output logic             sweep_busy
 );
 
     localparam int LAST_WORD = 503;
 
     // -----------------------------------------------------------------------
-    // Read issue, one word every two cycles
+    // Read issue, one word every four cycles
     // -----------------------------------------------------------------------
     logic       start_request;
     logic       issuing;
-    logic       issue_phase;
+    logic [1:0] issue_phase;
     logic [2:0] issue_bank;
     logic [8:0] issue_word;
+    logic [2:0] returning_bank;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_request <= 1'b0;
-            issuing       <= 1'b0;
-            issue_phase   <= 1'b0;
-            issue_bank    <= '0;
-            issue_word    <= '0;
-            sweep_read    <= '0;
-            sweep_address <= '0;
+            start_request  <= 1'b0;
+            issuing        <= 1'b0;
+            issue_phase    <= '0;
+            issue_bank     <= '0;
+            issue_word     <= '0;
+            sweep_read     <= '0;
+            sweep_address  <= '0;
+            returning_bank <= '0;
         end else begin
             start_request <= sweep_start;
             sweep_read    <= '0;
 
             if (start_request && !sweep_busy) begin
                 issuing     <= 1'b1;
-                issue_phase <= 1'b0;
+                issue_phase <= '0;
                 issue_bank  <= '0;
                 issue_word  <= '0;
             end else if (issuing) begin
-                issue_phase <= !issue_phase;
-                if (!issue_phase) begin
-                    sweep_read    <= 8'(1 << issue_bank);
-                    sweep_address <= issue_word;
+                issue_phase <= issue_phase + 2'd1;
+                if (issue_phase == 2'd0) begin
+                    sweep_read     <= 8'(1 << issue_bank);
+                    sweep_address  <= issue_word;
+                    returning_bank <= issue_bank;
                     if (issue_word == 9'(LAST_WORD)) begin
                         issue_word <= '0;
                         issue_bank <= issue_bank + 3'd1;
@@ -70,77 +73,104 @@ module peak_tracker (
     // -----------------------------------------------------------------------
     // Return bus
     // -----------------------------------------------------------------------
+    // The select is a local register loaded with each read, because a word
+    // returns before the next read leaves.
     logic [63:0] selected_data;
     logic [63:0] return_word;
     logic        return_valid;
+    logic        bank_valid_any;
 
-    always_comb begin
-        selected_data = '0;
-        for (int bank = 0; bank < 8; bank++) begin
-            selected_data = selected_data | (bank_sweep_valid[bank] ? bank_sweep_data[bank] : 64'd0);
-        end
-    end
+    assign selected_data  = bank_sweep_data[returning_bank];
+    assign bank_valid_any = bank_sweep_valid != 8'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             return_word  <= '0;
             return_valid <= 1'b0;
         end else begin
-            return_valid <= bank_sweep_valid != 8'd0;
-            if (bank_sweep_valid != 8'd0) begin
+            return_valid <= bank_valid_any;
+            if (bank_valid_any) begin
                 return_word <= selected_data;
             end
         end
     end
 
     // -----------------------------------------------------------------------
-    // Squares, ramp 0 then ramp 1 of each word
+    // Squares, one field per cycle: ramp 0 I and Q, then ramp 1 I and Q.
+    // The first field is taken in the cycle the word arrives.
     // -----------------------------------------------------------------------
-    logic               square_ramp;
-    logic               square_pending;
-    logic signed [15:0] value_i;
-    logic signed [15:0] value_q;
-    logic signed [24:0] square_i_low;
-    logic signed [24:0] square_i_high;
-    logic signed [24:0] square_q_low;
-    logic signed [24:0] square_q_high;
+    logic        [1:0]  next_field;
+    logic               field_valid;
+    logic        [1:0]  field;
+    logic signed [15:0] value;
+    logic signed [24:0] square_low;
+    logic signed [24:0] square_high;
+    logic               square_odd;
     logic               square_valid;
 
-    assign square_ramp = square_pending;
-    assign value_i     = square_ramp ? return_word[47:32] : return_word[15:0];
-    assign value_q     = square_ramp ? return_word[63:48] : return_word[31:16];
+    assign field = return_valid ? 2'd0 : next_field;
+
+    always_comb begin
+        case (field)
+            2'd0    : value = return_word[15:0];
+            2'd1    : value = return_word[31:16];
+            2'd2    : value = return_word[47:32];
+            default : value = return_word[63:48];
+        endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            square_pending <= 1'b0;
-            square_i_low   <= '0;
-            square_i_high  <= '0;
-            square_q_low   <= '0;
-            square_q_high  <= '0;
-            square_valid   <= 1'b0;
+            next_field   <= '0;
+            field_valid  <= 1'b0;
+            square_low   <= '0;
+            square_high  <= '0;
+            square_odd   <= 1'b0;
+            square_valid <= 1'b0;
         end else begin
-            square_pending <= return_valid;
-            square_valid   <= return_valid || square_pending;
-            square_i_low   <= value_i * $signed({1'b0, value_i[7:0]});
-            square_i_high  <= value_i * $signed(value_i[15:8]);
-            square_q_low   <= value_q * $signed({1'b0, value_q[7:0]});
-            square_q_high  <= value_q * $signed(value_q[15:8]);
+            if (return_valid) begin
+                next_field  <= 2'd1;
+                field_valid <= 1'b1;
+            end else if (field_valid) begin
+                next_field  <= next_field + 2'd1;
+                field_valid <= next_field != 2'd3;
+            end
+            square_low   <= value * $signed({1'b0, value[7:0]});
+            square_high  <= value * $signed(value[15:8]);
+            square_odd   <= field[0];
+            square_valid <= field_valid || return_valid;
         end
     end
 
     // -----------------------------------------------------------------------
     // Metric
     // -----------------------------------------------------------------------
+    logic [31:0] square;
+    logic        square_ready;
+    logic        square_second;
+    logic [31:0] first_square;
     logic [31:0] metric;
     logic        metric_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            metric       <= '0;
-            metric_valid <= 1'b0;
+            square        <= '0;
+            square_ready  <= 1'b0;
+            square_second <= 1'b0;
+            first_square  <= '0;
+            metric        <= '0;
+            metric_valid  <= 1'b0;
         end else begin
-            metric_valid <= square_valid;
-            metric       <= 32'(square_i_low) + (32'(square_i_high) << 8) + 32'(square_q_low) + (32'(square_q_high) << 8);
+            square        <= 32'(square_low) + (32'(square_high) << 8);
+            square_ready  <= square_valid;
+            square_second <= square_odd;
+            metric_valid  <= square_ready && square_second;
+            if (square_ready && !square_second) begin
+                first_square <= square;
+            end
+            if (square_ready && square_second) begin
+                metric <= first_square + square;
+            end
         end
     end
 

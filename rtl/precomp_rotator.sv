@@ -20,9 +20,9 @@ module precomp_rotator (
     output logic        rotated_first
 );
 
-    // Reset value of the phase is half a table step, so that truncating it to
-    // the table address rounds phi to the nearest of 1024 steps.
-    localparam logic [47:0] PHASE_RESET = 48'h0020_0000_0000;
+    // The phase is held plus half a table step, so that its top 10 bits are
+    // phi rounded to the table resolution. Reset value is that half step.
+    localparam logic [23:0] PHASE_HIGH_RESET = 24'h00_2000;
 
     // -----------------------------------------------------------------------
     // Input register
@@ -68,40 +68,84 @@ module precomp_rotator (
     end
 
     // -----------------------------------------------------------------------
-    // NCO
+    // NCO, low halves
     // -----------------------------------------------------------------------
-    logic [47:0] phase;
-    logic [47:0] frequency;
+    // Phase and frequency are 48-bit accumulators split into 24-bit halves.
+    // The high halves add the carries one cycle later, which is when the
+    // table address of the next sample is needed, so a sample per cycle keeps
+    // the full 48-bit recursion.
+    logic [23:0] phase_low;
+    logic [23:0] phase_high;
+    logic        phase_carry;
+    logic [23:0] frequency_low;
+    logic [23:0] frequency_high;
+    logic        frequency_carry;
     logic [23:0] rate;
-    logic [47:0] step_frequency;
+    logic [23:0] step_frequency_low;
     logic [23:0] step_rate;
+    logic        high_update;
+    logic        high_load;
+    logic        rate_negative;
 
-    assign step_frequency = load_now ? nco_frequency : frequency;
-    assign step_rate      = load_now ? nco_rate : rate;
+    assign step_frequency_low = load_now ? nco_frequency[23:0] : frequency_low;
+    assign step_rate          = load_now ? nco_rate : rate;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase     <= PHASE_RESET;
-            frequency <= '0;
-            rate      <= '0;
+            phase_low       <= '0;
+            phase_carry     <= 1'b0;
+            frequency_low   <= '0;
+            frequency_carry <= 1'b0;
+            rate            <= '0;
+            rate_negative   <= 1'b0;
         end else if (input_valid) begin
-            phase     <= phase + step_frequency;
-            frequency <= step_frequency + {{24{step_rate[23]}}, step_rate};
-            rate      <= step_rate;
+            {phase_carry, phase_low}         <= {1'b0, phase_low} + {1'b0, step_frequency_low};
+            {frequency_carry, frequency_low} <= {1'b0, step_frequency_low} + {1'b0, step_rate};
+            rate                             <= step_rate;
+            rate_negative                    <= step_rate[23];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_update <= 1'b0;
+            high_load   <= 1'b0;
+        end else begin
+            high_update <= input_valid;
+            high_load   <= load_now;
         end
     end
 
     // -----------------------------------------------------------------------
-    // Stage 1: table lookup
+    // NCO, high halves
+    // -----------------------------------------------------------------------
+    logic [23:0] step_frequency_high;
+
+    assign step_frequency_high = high_load ? nco_frequency[47:24] : frequency_high;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_high     <= PHASE_HIGH_RESET;
+            frequency_high <= '0;
+        end else if (high_update) begin
+            phase_high     <= phase_high + step_frequency_high + 24'(phase_carry);
+            frequency_high <= step_frequency_high + {24{rate_negative}} + 24'(frequency_carry);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Stage 2: table lookup
     // -----------------------------------------------------------------------
     logic signed [11:0] cosine;
     logic signed [11:0] sine;
     logic signed [11:0] stage1_i;
     logic signed [11:0] stage1_q;
+    logic signed [11:0] stage2_i;
+    logic signed [11:0] stage2_q;
 
     sine_cosine_table table_lookup (
         .clk    (clk),
-        .phase  (phase[47:38]),
+        .phase  (phase_high[23:14]),
         .cosine (cosine),
         .sine   (sine)
     );
@@ -110,14 +154,18 @@ module precomp_rotator (
         if (!rst_n) begin
             stage1_i <= '0;
             stage1_q <= '0;
+            stage2_i <= '0;
+            stage2_q <= '0;
         end else begin
             stage1_i <= input_i;
             stage1_q <= input_q;
+            stage2_i <= stage1_i;
+            stage2_q <= stage1_q;
         end
     end
 
     // -----------------------------------------------------------------------
-    // Stage 2: partial products, table value split at bit 6
+    // Stage 3: partial products, table value split at bit 6
     // -----------------------------------------------------------------------
     logic signed [5:0]  cosine_high;
     logic signed [6:0]  cosine_low;
@@ -148,19 +196,19 @@ module precomp_rotator (
             partial_qc_high <= '0;
             partial_qc_low  <= '0;
         end else begin
-            partial_ic_high <= 18'(stage1_i * cosine_high);
-            partial_ic_low  <= 18'(stage1_i * cosine_low);
-            partial_qs_high <= 18'(stage1_q * sine_high);
-            partial_qs_low  <= 18'(stage1_q * sine_low);
-            partial_is_high <= 18'(stage1_i * sine_high);
-            partial_is_low  <= 18'(stage1_i * sine_low);
-            partial_qc_high <= 18'(stage1_q * cosine_high);
-            partial_qc_low  <= 18'(stage1_q * cosine_low);
+            partial_ic_high <= 18'(stage2_i * cosine_high);
+            partial_ic_low  <= 18'(stage2_i * cosine_low);
+            partial_qs_high <= 18'(stage2_q * sine_high);
+            partial_qs_low  <= 18'(stage2_q * sine_low);
+            partial_is_high <= 18'(stage2_i * sine_high);
+            partial_is_low  <= 18'(stage2_i * sine_low);
+            partial_qc_high <= 18'(stage2_q * cosine_high);
+            partial_qc_low  <= 18'(stage2_q * cosine_low);
         end
     end
 
     // -----------------------------------------------------------------------
-    // Stage 3: full products
+    // Stage 4: full products
     // -----------------------------------------------------------------------
     logic signed [22:0] product_ic;
     logic signed [22:0] product_qs;
@@ -182,37 +230,26 @@ module precomp_rotator (
     end
 
     // -----------------------------------------------------------------------
-    // Stage 4: complex sum
+    // Stage 5: complex sum, rounded half up to 13 bits
     // -----------------------------------------------------------------------
-    // Only bits 23:10 leave this stage, the rest feeds the rounding carry.
+    // Only bits 23:11 are kept, the rest feeds the rounding carry.
     // verilator lint_off UNUSEDSIGNAL
     logic signed [23:0] sum_i;
     logic signed [23:0] sum_q;
     // verilator lint_on UNUSEDSIGNAL
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sum_i <= '0;
-            sum_q <= '0;
-        end else begin
-            sum_i <= 24'(product_ic - product_qs);
-            sum_q <= 24'(product_is + product_qc);
-        end
-    end
-
-    // -----------------------------------------------------------------------
-    // Stage 5: round half up to 13 bits
-    // -----------------------------------------------------------------------
     logic signed [12:0] rounded_i;
     logic signed [12:0] rounded_q;
+
+    assign sum_i = 24'(product_ic - product_qs + 24'sd1024);
+    assign sum_q = 24'(product_is + product_qc + 24'sd1024);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rounded_i <= '0;
             rounded_q <= '0;
         end else begin
-            rounded_i <= sum_i[23:11] + 13'(sum_i[10]);
-            rounded_q <= sum_q[23:11] + 13'(sum_q[10]);
+            rounded_i <= sum_i[23:11];
+            rounded_q <= sum_q[23:11];
         end
     end
 

@@ -57,6 +57,138 @@ module ramp_rotator (
     end
 
     // -----------------------------------------------------------------------
+    // Drain DFT
+    // -----------------------------------------------------------------------
+    // The lanes drain the residue sums H_r of a cell, r = 0..3, and the shift
+    // correlations are A_k = sum_r (+j)^(k r) H_r. The four sums of a cell
+    // are copied to a work set when H_3 arrives, so the next cell can land
+    // while A_0..A_3 leave one every four cycles.
+    logic signed [15:0] group_i [3];
+    logic signed [15:0] group_q [3];
+    logic signed [15:0] work_i  [4];
+    logic signed [15:0] work_q  [4];
+    logic        [8:0]  work_cell;
+    logic               dft_active;
+    logic        [1:0]  dft_phase;
+    logic        [1:0]  dft_shift;
+    logic               dft_emit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int r = 0; r < 3; r++) begin
+                group_i[r] <= '0;
+                group_q[r] <= '0;
+            end
+            for (int r = 0; r < 4; r++) begin
+                work_i[r] <= '0;
+                work_q[r] <= '0;
+            end
+            work_cell  <= '0;
+            dft_active <= 1'b0;
+            dft_phase  <= '0;
+            dft_shift  <= '0;
+        end else begin
+            if (correlation_valid && (correlation_shift != 2'd3)) begin
+                group_i[correlation_shift] <= correlation_i;
+                group_q[correlation_shift] <= correlation_q;
+            end
+
+            if (correlation_valid && (correlation_shift == 2'd3)) begin
+                for (int r = 0; r < 3; r++) begin
+                    work_i[r] <= group_i[r];
+                    work_q[r] <= group_q[r];
+                end
+                work_i[3]  <= correlation_i;
+                work_q[3]  <= correlation_q;
+                work_cell  <= correlation_cell;
+                dft_active <= 1'b1;
+                dft_phase  <= '0;
+                dft_shift  <= '0;
+            end else if (dft_active) begin
+                dft_phase <= dft_phase + 2'd1;
+                if (dft_phase == 2'd3) begin
+                    dft_shift  <= dft_shift + 2'd1;
+                    dft_active <= dft_shift != 2'd3;
+                end
+            end
+        end
+    end
+
+    // Two rotated pairs are summed at phase 0 and added at phase 1, so the
+    // four-input sum spans two cycles.
+    logic signed [16:0] pair_low_i;
+    logic signed [16:0] pair_low_q;
+    logic signed [16:0] pair_high_i;
+    logic signed [16:0] pair_high_q;
+    logic signed [17:0] dft_i;
+    logic signed [17:0] dft_q;
+
+    function automatic logic signed [33:0] rotated_pair(input logic signed [15:0] first_i,
+                                                        input logic signed [15:0] first_q,
+                                                        input logic        [1:0]  first_turns,
+                                                        input logic signed [15:0] second_i,
+                                                        input logic signed [15:0] second_q,
+                                                        input logic        [1:0]  second_turns);
+        logic signed [16:0] total_i;
+        logic signed [16:0] total_q;
+        case (first_turns)
+            2'd0 : begin
+                total_i = 17'(first_i);
+                total_q = 17'(first_q);
+            end
+            2'd1 : begin
+                total_i = -17'(first_q);
+                total_q = 17'(first_i);
+            end
+            2'd2 : begin
+                total_i = -17'(first_i);
+                total_q = -17'(first_q);
+            end
+            default : begin
+                total_i = 17'(first_q);
+                total_q = -17'(first_i);
+            end
+        endcase
+        case (second_turns)
+            2'd0 : begin
+                total_i = total_i + 17'(second_i);
+                total_q = total_q + 17'(second_q);
+            end
+            2'd1 : begin
+                total_i = total_i - 17'(second_q);
+                total_q = total_q + 17'(second_i);
+            end
+            2'd2 : begin
+                total_i = total_i - 17'(second_i);
+                total_q = total_q - 17'(second_q);
+            end
+            default : begin
+                total_i = total_i + 17'(second_q);
+                total_q = total_q - 17'(second_i);
+            end
+        endcase
+        rotated_pair = {total_i, total_q};
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_low_i  <= '0;
+            pair_low_q  <= '0;
+            pair_high_i <= '0;
+            pair_high_q <= '0;
+        end else if (dft_active && (dft_phase == 2'd0)) begin
+            {pair_low_i, pair_low_q}   <= rotated_pair(work_i[0], work_q[0], 2'd0,
+                                                       work_i[1], work_q[1], dft_shift);
+            {pair_high_i, pair_high_q} <= rotated_pair(work_i[2], work_q[2], 2'(dft_shift * 2'd2),
+                                                       work_i[3], work_q[3], 2'(dft_shift * 2'd3));
+        end
+    end
+
+    assign dft_emit = dft_active && (dft_phase == 2'd1);
+    assign dft_i    = 18'(pair_low_i) + 18'(pair_high_i);
+    assign dft_q    = 18'(pair_low_q) + 18'(pair_high_q);
+
+    // -----------------------------------------------------------------------
     // Entry register and operation counter
     // -----------------------------------------------------------------------
     // Four operations per entry: ramp 0 real, ramp 0 imaginary, ramp 1 real,
@@ -78,11 +210,11 @@ module ramp_rotator (
             operation_valid <= 1'b0;
             operation       <= '0;
         end else begin
-            if (correlation_valid) begin
-                entry_i         <= correlation_i;
-                entry_q         <= correlation_q;
-                entry_cell      <= correlation_cell;
-                entry_bank      <= 3'({correlation_shift, 1'b0} - capture_index);
+            if (dft_emit) begin
+                entry_i         <= 16'(dft_i >>> 2);
+                entry_q         <= 16'(dft_q >>> 2);
+                entry_cell      <= work_cell;
+                entry_bank      <= 3'({dft_shift, 1'b0} - capture_index);
                 operation_valid <= 1'b1;
                 operation       <= '0;
             end else if (operation_valid) begin
@@ -211,6 +343,6 @@ module ramp_rotator (
         end
     end
 
-    assign busy = operation_valid || product_valid || sum_valid || update_valid;
+    assign busy = dft_active || operation_valid || product_valid || sum_valid || update_valid;
 
 endmodule

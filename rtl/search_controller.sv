@@ -17,9 +17,9 @@ module search_controller #(
     output logic        [6:0]  broadcast_index,
     output logic        [6:0]  broadcast_base_root,
     output logic        [1:0]  broadcast_base_row,
-    output logic signed [11:0] broadcast_i,
-    output logic signed [11:0] broadcast_q,
-    output logic signed [12:0] broadcast_sum,
+    output logic signed [10:0] broadcast_i,
+    output logic signed [10:0] broadcast_q,
+    output logic signed [11:0] broadcast_sum,
 
     output logic               drain_shift,
     output logic               correlation_valid,
@@ -110,17 +110,17 @@ module search_controller #(
     end
 
     // -----------------------------------------------------------------------
-    // Broadcast data, RE rounded to 12 bits
+    // Broadcast data, RE rounded to 11 bits
     // -----------------------------------------------------------------------
-    logic signed [12:0] rounded_i;
-    logic signed [12:0] rounded_q;
-    logic signed [11:0] limited_i;
-    logic signed [11:0] limited_q;
+    logic signed [11:0] rounded_i;
+    logic signed [11:0] rounded_q;
+    logic signed [10:0] limited_i;
+    logic signed [10:0] limited_q;
 
-    assign rounded_i = 13'((17'($signed(read_data[15:0])) + 17'sd8) >>> 4);
-    assign rounded_q = 13'((17'($signed(read_data[31:16])) + 17'sd8) >>> 4);
-    assign limited_i = (rounded_i > 13'sd2047) ? 12'sd2047 : rounded_i[11:0];
-    assign limited_q = (rounded_q > 13'sd2047) ? 12'sd2047 : rounded_q[11:0];
+    assign rounded_i = 12'((17'($signed(read_data[15:0])) + 17'sd16) >>> 5);
+    assign rounded_q = 12'((17'($signed(read_data[31:16])) + 17'sd16) >>> 5);
+    assign limited_i = (rounded_i > 12'sd1023) ? 11'sd1023 : rounded_i[10:0];
+    assign limited_q = (rounded_q > 12'sd1023) ? 11'sd1023 : rounded_q[10:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -130,7 +130,7 @@ module search_controller #(
         end else begin
             broadcast_i   <= limited_i;
             broadcast_q   <= limited_q;
-            broadcast_sum <= 13'(limited_i) + 13'(limited_q);
+            broadcast_sum <= 12'(limited_i) + 12'(limited_q);
         end
     end
 

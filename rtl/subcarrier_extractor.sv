@@ -317,7 +317,7 @@ module subcarrier_extractor (
     // -----------------------------------------------------------------------
     // Assertions
     // -----------------------------------------------------------------------
-    issue_before_next_sample : assert property (@(posedge clk) mac_start |-> !issuing);
+    issue_before_next_sample : assert property (@(posedge clk) !(mac_start && issuing));
     readout_apart_from_bins  : assert property (@(posedge clk) !(tag_valid[4] && readout_active));
 
 endmodule

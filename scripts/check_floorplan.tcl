@@ -192,8 +192,7 @@ foreach inst $macros {
     if {$halo eq "NULL"} {
         miss "macro $name has no halo"
     } else {
-        foreach side [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                           [expr {[$halo xMax] - [$box xMax]}] [expr {[$halo yMax] - [$box yMax]}]] {
+        foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
             if {$side < $min_halo * $dbu} {
                 miss [format "macro %s halo %.2f um under %.0f um" $name [expr {$side / double($dbu)}] $min_halo]
                 break
@@ -374,6 +373,19 @@ foreach supply {VDD VSS} {
     if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
         miss "no $supply grid"
     }
+}
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            if {[incr floating] <= 10} {
+                miss "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+        }
+    }
+}
+if {$floating > 10} {
+    miss "$floating supply pins are not connected in all"
 }
 note "supply shapes on [join $supply_layers {, }] and signal wiring up to $signal_top checked"
 

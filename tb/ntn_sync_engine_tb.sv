@@ -1076,7 +1076,7 @@ module ntn_sync_engine_tb;
     wait_status(1 << ST_RUNNING, 0, 10, "STOP");
     ahb.expect_read(CMD, 0);
 
-    // COMMIT: pending flag, held staged writes, zero-wait access elsewhere
+    // COMMIT: pending flag and zero-wait access to other registers
     write_staged_set(0);
     ahb.push(1'b1, CMD, CMD_COMMIT);
     ahb.push(1'b0, STATUS, '0);
@@ -1084,8 +1084,6 @@ module ntn_sync_engine_tb;
     ahb.push(1'b1, CONTROL, 32'h1);
     ahb.push(1'b0, CONTROL, '0);
     ahb.push(1'b1, IRQ_ENABLE, 32'h6);
-    ahb.push(1'b1, STAGED_FIRST, 32'h1234_5678);
-    ahb.push(1'b0, STAGED_FIRST, '0);
     ahb.run();
     for (int index = 0; index < 6; index++)
       if (ahb.responses[index].error !== 1'b0 || ahb.responses[index].waits != 0)
@@ -1095,14 +1093,24 @@ module ntn_sync_engine_tb;
       fail($sformatf("STATUS right after COMMIT is 0x%03h without COMMIT_PENDING", ahb.responses[1].data));
     if (ahb.responses[4].data[0] !== 1'b1)
       fail("CONTROL write during a pending COMMIT lost");
-    if (ahb.responses[6].error !== 1'b0 || ahb.responses[6].waits == 0)
-      fail($sformatf("staged write during a pending COMMIT: response %b after %0d wait states, expected held then OKAY",
-                     ahb.responses[6].error, ahb.responses[6].waits));
-    if (ahb.responses[7].data !== 32'h1234_5678)
-      fail($sformatf("held staged write reads back 0x%08h", ahb.responses[7].data));
     wait_status((1 << ST_COMMIT_PENDING) | (1 << ST_CONFIG_VALID), 1 << ST_CONFIG_VALID, 100, "COMMIT");
     reg_write(CONTROL, 32'h0);
     reg_write(IRQ_ENABLE, 32'h7);
+
+    // a staged write right behind COMMIT is held until the acknowledge, then written
+    ahb.push(1'b1, CMD, CMD_COMMIT);
+    ahb.push(1'b1, STAGED_FIRST, 32'h1234_5678);
+    ahb.push(1'b0, STAGED_FIRST, '0);
+    ahb.push(1'b0, STATUS, '0);
+    ahb.run();
+    if (ahb.responses[1].error !== 1'b0 || ahb.responses[1].waits == 0)
+      fail($sformatf("staged write during a pending COMMIT: response %b after %0d wait states, expected held then OKAY",
+                     ahb.responses[1].error, ahb.responses[1].waits));
+    if (ahb.responses[2].data !== 32'h1234_5678)
+      fail($sformatf("held staged write reads back 0x%08h", ahb.responses[2].data));
+    if (ahb.responses[3].data[ST_COMMIT_PENDING] !== 1'b0)
+      fail("COMMIT_PENDING still 1 after a held write completed");
+    wait_status((1 << ST_COMMIT_PENDING) | (1 << ST_CONFIG_VALID), 1 << ST_CONFIG_VALID, 100, "COMMIT");
 
     // COMMIT while a COMMIT is pending is held, then makes a new request
     ahb.push(1'b1, CMD, CMD_COMMIT);

@@ -23,12 +23,13 @@ BANK_WORDS = 512
 
 HADAMARD_ROWS = (0, 31, 63, 127)
 
-RE_DROP_BITS = 4            # RE rounded to 12 bits before the broadcast
-ZC_AMPLITUDE = 15           # 5-bit signed ZC table
+RE_DROP_BITS = 5            # RE rounded to 11 bits before the broadcast
+ZC_AMPLITUDE = 7            # 4-bit signed ZC table
 ZC_FOLD_LIMIT = 65          # phases above use the conjugate of 131 - p
-PRODUCT_DROP_BITS = 5       # product truncated before the accumulators
-ACCUMULATOR_WIDTH = 19
-CORRELATION_DROP_BITS = 3   # accumulator bits [18:3] leave the lane
+PRODUCT_DROP_BITS = 3       # product truncated before the accumulators
+GROUP_WIDTH = 17            # residue sums G_r, r = n mod 4
+GROUP_DROP_BITS = 1         # G_r bits [16:1] leave the lane
+DFT_DROP_BITS = 2           # drain DFT sum to 16 bits
 CORRELATION_WIDTH = 16
 
 RAMP_TABLE_DROP_BITS = 4    # 12-bit sine and cosine used as 8 bits
@@ -89,7 +90,7 @@ def zc_phase_sequence(root):
 
 
 def zc_table_entry(folded_phase):
-    """(C, S - C, S + C) of the 5-bit table at phase 0..65."""
+    """(C, S - C, S + C) of the 4-bit table at phase 0..65."""
     angle = 2.0 * math.pi * folded_phase / 131.0
     cosine = int(round(ZC_AMPLITUDE * math.cos(angle)))
     sine = int(round(ZC_AMPLITUDE * math.sin(angle)))
@@ -148,27 +149,43 @@ def rotate_quarter(x, y, turns):
     return y, -x
 
 
-def lane_correlate(res, cell):
-    """Four shift correlations of one cell, as the lane's holding registers.
+def lane_groups(res, cell):
+    """Holding registers of one lane: G_r >> 1 for r = n mod 4 = 0..3.
 
     res is a list of 132 (I, Q) pairs, 16-bit signed.
     """
     root = cell_root(cell)
     row = cell_row(cell) % 4
     phases = zc_phase_sequence(root)
-    accumulators = [[0, 0] for _ in range(4)]
+    groups = [[0, 0] for _ in range(4)]
 
     for n, (re_i, re_q) in enumerate(res):
         a, b, total = broadcast_operands(re_i, re_q)
         x, y = lane_product(a, b, total, phases[n])
         sign = hadamard_sign(row, n)
-        for shift in range(4):
-            rx, ry = rotate_quarter(x, y, shift * n)
-            accumulators[shift][0] = wrap(accumulators[shift][0] + sign * rx, ACCUMULATOR_WIDTH)
-            accumulators[shift][1] = wrap(accumulators[shift][1] + sign * ry, ACCUMULATOR_WIDTH)
+        groups[n % 4][0] = wrap(groups[n % 4][0] + sign * x, GROUP_WIDTH)
+        groups[n % 4][1] = wrap(groups[n % 4][1] + sign * y, GROUP_WIDTH)
 
-    return [(acc_i >> CORRELATION_DROP_BITS, acc_q >> CORRELATION_DROP_BITS)
-            for acc_i, acc_q in accumulators]
+    return [(g_i >> GROUP_DROP_BITS, g_q >> GROUP_DROP_BITS) for g_i, g_q in groups]
+
+
+def drain_dft(groups):
+    """Shift correlations A_k = sum_r (+j)^(k r) H_r, scaled to 16 bits."""
+    correlations = []
+    for shift in range(4):
+        total_i = 0
+        total_q = 0
+        for residue, (h_i, h_q) in enumerate(groups):
+            r_i, r_q = rotate_quarter(h_i, h_q, shift * residue)
+            total_i += r_i
+            total_q += r_q
+        correlations.append((total_i >> DFT_DROP_BITS, total_q >> DFT_DROP_BITS))
+    return correlations
+
+
+def lane_correlate(res, cell):
+    """Four shift correlations of one cell, as they enter the ramp rotation."""
+    return drain_dft(lane_groups(res, cell))
 
 
 def lane_correlate_all(res):
@@ -203,15 +220,27 @@ def lane_correlate_all(res):
         bits ^= (masked >> bit) & 1
     sign = 1 - 2 * bits
 
+    groups = np.zeros((CELLS, 4, 2), dtype=np.int64)
+    mask = (1 << GROUP_WIDTH) - 1
+    for residue in range(4):
+        for component, part in enumerate((x, y)):
+            total = (sign * part)[:, residue::4].sum(axis=1) & mask
+            total = np.where(total >> (GROUP_WIDTH - 1), total - (1 << GROUP_WIDTH), total)
+            groups[:, residue, component] = total >> GROUP_DROP_BITS
+
     results = np.zeros((CELLS, 4, 2), dtype=np.int64)
     for shift in range(4):
-        turns = (shift * n) % 4
-        rx = np.select([turns == 0, turns == 1, turns == 2, turns == 3], [x, -y, -x, y])
-        ry = np.select([turns == 0, turns == 1, turns == 2, turns == 3], [y, x, -y, -x])
-        for component, part in enumerate((rx, ry)):
-            total = (sign * part).sum(axis=1) & ((1 << ACCUMULATOR_WIDTH) - 1)
-            total = np.where(total >> (ACCUMULATOR_WIDTH - 1), total - (1 << ACCUMULATOR_WIDTH), total)
-            results[:, shift, component] = total >> CORRELATION_DROP_BITS
+        total_i = np.zeros(CELLS, dtype=np.int64)
+        total_q = np.zeros(CELLS, dtype=np.int64)
+        for residue in range(4):
+            turns = (shift * residue) % 4
+            h_i = groups[:, residue, 0]
+            h_q = groups[:, residue, 1]
+            r_i, r_q = ((h_i, h_q), (-h_q, h_i), (-h_i, -h_q), (h_q, -h_i))[turns]
+            total_i += r_i
+            total_q += r_q
+        results[:, shift, 0] = total_i >> DFT_DROP_BITS
+        results[:, shift, 1] = total_q >> DFT_DROP_BITS
     return results
 
 
@@ -376,25 +405,26 @@ def window_search(captures, lanes, rate0, rate1, fill=0):
 # Cycle schedule
 # =============================================================================
 
-# register stages, set to match the RTL
-READ_TO_BROADCAST = 3       # read issue register to controller broadcast register
-BROADCAST_TO_HOLD = 7       # broadcast last to lane holding registers loaded
+# register stages of the RTL, counted in clock edges
+START_TO_FIRST_INDEX = 1    # search_start sampled to first read register
+INDEX_TO_HOLD = 8           # read register of RE 131 to holding registers
 DRAIN_SPACING = 4           # one entry every 4 cycles, two updates
-ROTATOR_LATENCY = 5         # entry register to first update register
-CROSSBAR_LATENCY = 2
-BANK_LATENCY = 4            # bank input register to SRAM write edge
-START_TO_ISSUE = 1
+HOLD_TO_ENTRY = 1           # holding registers to the rotator entry register
+DFT_DELAY = 14              # last residue sum to the entry of shift 3
+ENTRY_TO_UPDATE = 6         # entry register to the ramp 1 update register
+CROSSBAR_LATENCY = 2        # update register to bank port
+BANK_PORT_TO_WRITE = 4      # bank port to the SRAM write edge
 
 
 def search_cycles(lanes):
-    """Cycles from the search start pulse edge to the last bank write edge."""
+    """Edges from the one that samples search_start to the last bank write."""
     passes = pass_count(lanes)
     last_entries = len(drain_order(lanes, passes - 1))
-    last_broadcast = START_TO_ISSUE + (passes - 1) * PASS_CYCLES + (PASS_CYCLES - 1) + READ_TO_BROADCAST
-    hold = last_broadcast + BROADCAST_TO_HOLD
-    last_entry = hold + 1 + DRAIN_SPACING * (last_entries - 1)
-    last_update = last_entry + ROTATOR_LATENCY + 2
-    return last_update + CROSSBAR_LATENCY + BANK_LATENCY
+    last_index = START_TO_FIRST_INDEX + passes * PASS_CYCLES - 1
+    hold = last_index + INDEX_TO_HOLD
+    last_entry = hold + HOLD_TO_ENTRY + DRAIN_SPACING * (last_entries - 1) + DFT_DELAY
+    last_update = last_entry + ENTRY_TO_UPDATE
+    return last_update + CROSSBAR_LATENCY + BANK_PORT_TO_WRITE
 
 
 def search_budget(lanes):
@@ -409,8 +439,8 @@ def zc_table_rtl_lines():
     """Case rows of the ZC table function in correlator_lane.sv."""
     lines = []
     for index, (cosine, difference, summation) in enumerate(ZC_TABLE):
-        lines.append("            7'd%-3d : zc_entry = {5'h%02X, 6'h%02X, 6'h%02X};"
-                     % (index, cosine & 0x1F, difference & 0x3F, summation & 0x3F))
+        lines.append("            7'd%-3d : zc_entry = {4'h%X, 5'h%02X, 5'h%02X};"
+                     % (index, cosine & 0xF, difference & 0x1F, summation & 0x1F))
     return lines
 
 

@@ -66,6 +66,39 @@ def window_captures(cell, first_frame, rate, amplitude, noise, seed):
     return captures
 
 
+def ideal_margin_db(captures, rate0, rate1, true_key):
+    """Margin of a floating-point correlator over the same captures."""
+    import numpy as np
+    cells = np.arange(504)
+    n = np.arange(132)
+    rows = np.array([sylvester_row(search.HADAMARD_ROWS[q]) for q in range(4)])
+    prime = n % 131
+    reference = rows[cells // 126][:, n % 128] * np.exp(
+        -1j * np.pi * (cells % 126 + 3)[:, None] * (prime * (prime + 1))[None, :] / 131.0)
+    sums = np.zeros((8, 504, 2), dtype=complex)
+    for capture, res in enumerate(captures):
+        values = np.array([complex(i, q) for i, q in res])
+        for shift in range(4):
+            turned = reference * np.exp(-2j * np.pi * shift * n / 4.0)[None, :]
+            correlation = (values[None, :] * np.conj(turned)).sum(axis=1)
+            for ramp, rate in enumerate((rate0, rate1)):
+                sums[(2 * shift - capture) % 8, :, ramp] += correlation * cmath.exp(
+                    2j * math.pi * rate * capture * capture / 65536.0)
+    metrics = np.abs(sums) ** 2
+    offset, cell, ramp = true_key
+    best = metrics[offset, cell, ramp]
+    metrics[offset, cell, ramp] = 0.0
+    floor = metrics.sum() / (metrics.size - 1)
+    return 10.0 * math.log10(best / metrics.max()), 10.0 * math.log10(best / floor)
+
+
+def decision_snr_db(banks, true_key):
+    """True metric over the mean of all other metrics."""
+    metrics = search.all_metrics(banks)
+    best = metrics.pop(true_key)
+    return 10.0 * math.log10(best * len(metrics) / sum(metrics.values()))
+
+
 def margin_db(banks, true_key):
     metrics = search.all_metrics(banks)
     best = metrics[true_key]
@@ -122,6 +155,7 @@ class DetectionMargin(unittest.TestCase):
     RATE0 = 0
     RATE1 = 1500
     MIN_MARGIN_DB = 3.0
+    MAX_LOSS_DB = 0.25
 
     def run_case(self, cell, first_frame, ramp, amplitude, noise, seed):
         rate = (self.RATE0, self.RATE1)[ramp]
@@ -130,8 +164,13 @@ class DetectionMargin(unittest.TestCase):
         margin, best, others = margin_db(banks, (first_frame, cell, ramp))
         print("cell %3d offset %d ramp %d: peak %s metric %d next %d margin %.1f dB"
               % (cell, first_frame, ramp, peak[:3], best, others, margin))
+        ideal_margin, ideal_snr = ideal_margin_db(captures, self.RATE0, self.RATE1, (first_frame, cell, ramp))
+        snr = decision_snr_db(banks, (first_frame, cell, ramp))
+        print("    ideal correlator: margin %.1f dB, decision SNR %.2f dB, fixed-point loss %.2f dB"
+              % (ideal_margin, ideal_snr, ideal_snr - snr))
         self.assertEqual(peak[:3], (cell, first_frame, ramp))
         self.assertGreater(margin, self.MIN_MARGIN_DB)
+        self.assertLess(ideal_snr - snr, self.MAX_LOSS_DB)
         return margin
 
     def test_cell_0(self):

@@ -26,12 +26,12 @@ build() {
     shift
     case $SIMULATOR in
         verilator)
-            verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+            verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
                 --Mdir "$BUILD/$name" -o "$name" --top-module "$name" \
                 "$ROOT/tests/units/$name.sv" "$@" > "$BUILD/$name.build.log" 2>&1 \
                 && cp "$BUILD/$name/$name" "$BUILD/$name.run" ;;
         icarus)
-            iverilog -g2012 -DFUNCTIONAL -s "$name" -o "$BUILD/$name.vvp" \
+            iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s "$name" -o "$BUILD/$name.vvp" \
                 "$ROOT/tests/units/$name.sv" "$@" > "$BUILD/$name.build.log" 2>&1 \
                 && printf '#!/bin/sh\nexec vvp -n "%s" "$@"\n' "$BUILD/$name.vvp" > "$BUILD/$name.run" \
                 && chmod +x "$BUILD/$name.run" ;;
@@ -67,6 +67,41 @@ run tb_sine_cosine_table "$CASES/sine_cosine_table.txt"
 for name in rotator_spacing16 rotator_spacing64 rotator_burst frontend_spacing64 frontend_spacing16 frontend_abort; do
     run tb_frontend "$CASES/$name"
 done
+
+# Each bench must reject a corrupted case
+cp "$CASES/rotator_spacing16.stim" "$BUILD/corrupt.stim"
+awk '!/^#/ && !done && NF == 4 { $2 = ($2 == "000") ? "001" : "000"; done = 1 } { print }' \
+    "$CASES/rotator_spacing16.expect" > "$BUILD/corrupt.expect"
+cp "$CASES/frontend_spacing64.stim" "$BUILD/corrupt_writes.stim"
+cp "$CASES/frontend_spacing64.expect" "$BUILD/corrupt_writes.expect"
+awk '!/^#/ && !/^captures/ && !done { $2 = "00000000"; done = 1 } { print }' \
+    "$CASES/frontend_spacing64.re" > "$BUILD/corrupt_writes.re"
+awk '!/^#/ && !done { $2 = "000"; done = 1 } { print }' \
+    "$CASES/sine_cosine_table.txt" > "$BUILD/corrupt_table.txt"
+for pair in tb_frontend:corrupt tb_frontend:corrupt_writes tb_sine_cosine_table:corrupt_table.txt; do
+    bench=${pair%%:*}
+    target=$BUILD/${pair#*:}
+    if "$BUILD/$bench.run" "+case=$target" > "$target.$SIMULATOR.log" 2>&1 && grep -q '^PASS' "$target.$SIMULATOR.log"; then
+        echo "FAIL $bench accepted the corrupted case $(basename "$target")"
+        failures=$((failures + 1))
+    else
+        echo "rejected corrupted case $(basename "$target") as required"
+    fi
+done
+
+# Samples 8 cycles apart inside a capture must trip the extractor's assertion
+awk '/^#/ { print; next } { cycle = int($1 / 2); if (cycle <= last) cycle = last + 1; last = cycle; $1 = cycle; print }' "$CASES/frontend_spacing16.stim" > "$BUILD/too_close.stim"
+cp "$CASES/frontend_spacing16.expect" "$BUILD/too_close.expect"
+cp "$CASES/frontend_spacing16.re" "$BUILD/too_close.re"
+"$BUILD/tb_frontend.run" "+case=$BUILD/too_close" +error_limit=1000000 > "$BUILD/too_close.$SIMULATOR.log" 2>&1
+if [ "$SIMULATOR" = icarus ]; then
+    echo "assertion check not run, Icarus skips concurrent assertions"
+elif grep -q 'issue_before_next_sample' "$BUILD/too_close.$SIMULATOR.log"; then
+    echo "assertion issue_before_next_sample fired on samples 8 cycles apart as required"
+else
+    echo "FAIL assertion issue_before_next_sample did not fire on samples 8 cycles apart"
+    failures=$((failures + 1))
+fi
 
 if [ $failures -ne 0 ]; then
     echo "FAIL $failures front-end cases"

@@ -27,6 +27,7 @@ module search_tb #(
     logic [47:0] update_words [CAPTURES * UPDATES];
     logic [63:0] sweep_words  [SWEEP_WORDS];
     logic [31:0] peak_words   [4];
+    logic [15:0] cycle_words  [5];
 
     // -----------------------------------------------------------------------
     // Design
@@ -41,9 +42,9 @@ module search_tb #(
     logic        [6:0]  broadcast_index;
     logic        [6:0]  broadcast_base_root;
     logic        [1:0]  broadcast_base_row;
-    logic signed [11:0] broadcast_i;
-    logic signed [11:0] broadcast_q;
-    logic signed [12:0] broadcast_sum;
+    logic signed [10:0] broadcast_i;
+    logic signed [10:0] broadcast_q;
+    logic signed [11:0] broadcast_sum;
     logic               drain_shift;
     logic               correlation_valid;
     logic        [8:0]  correlation_cell;
@@ -219,8 +220,15 @@ module search_tb #(
             update_count++;
         end
 
+        // edge counts: the edge that samples search_start to the write edge
+        if (search_start) begin
+            start_cycle = cycle;
+        end
         if (bank_write != 8'd0) begin
             last_write_cycle = cycle;
+        end
+        if (search_done) begin
+            done_cycle = cycle;
         end
 
         if (bank_sweep_valid != 8'd0) begin
@@ -259,6 +267,7 @@ module search_tb #(
         $readmemh({CASES, "/window_updates.hex"}, update_words);
         $readmemh({CASES, "/window_sweep.hex"}, sweep_words);
         $readmemh({CASES, "/window_peak.hex"}, peak_words);
+        $readmemh({CASES, "/window_cycles.hex"}, cycle_words);
 
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
@@ -271,14 +280,17 @@ module search_tb #(
             repeat (4) @(posedge clk);
             search_start <= 1'b1;
             @(posedge clk);
-            start_cycle = cycle;
             search_start <= 1'b0;
             @(posedge clk iff search_done);
-            done_cycle = cycle;
-            cycles = last_write_cycle - start_cycle + 1;
-            $display("capture %0d: search cycles %0d (done after %0d), updates %0d", capture, cycles, done_cycle - start_cycle, update_count);
+            @(posedge clk);
+            cycles = last_write_cycle - start_cycle;
+            $display("capture %0d: search cycles %0d, search_done %0d cycles after the last write, updates %0d", capture, cycles, done_cycle - last_write_cycle, update_count);
             if (capture == 0) begin
                 $display("FIGURE search_cycles_lanes%0d %0d", LANES, cycles);
+            end
+            if (cycles != int'(cycle_words[LANES - 4])) begin
+                $display("ERROR capture %0d took %0d cycles, the model gives %0d", capture, cycles, cycle_words[LANES - 4]);
+                errors++;
             end
             if (cycles > BUDGET) begin
                 $display("ERROR capture %0d took %0d cycles, bound %0d", capture, cycles, BUDGET);
@@ -293,7 +305,9 @@ module search_tb #(
         sweep_start <= 1'b1;
         @(posedge clk);
         sweep_start <= 1'b0;
+        start_cycle = cycle;
         @(posedge clk iff peak_valid);
+        $display("sweep cycles %0d", cycle - start_cycle);
         $display("peak cell %0d offset %0d ramp %0d metric %0d", peak_cell, peak_offset, peak_ramp, peak_metric);
         if ({peak_cell, peak_offset, peak_ramp, peak_metric} !== {peak_words[0][8:0], peak_words[1][2:0], peak_words[2][0], peak_words[3]}) begin
             $display("ERROR peak differs from the model: cell %0d offset %0d ramp %0d metric %0d",

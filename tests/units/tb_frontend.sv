@@ -91,6 +91,7 @@ module tb_frontend;
     // Vector files
     // -----------------------------------------------------------------------
     integer errors;
+    integer error_limit;
 
     task automatic fail(input string message);
         errors = errors + 1;
@@ -99,17 +100,16 @@ module tb_frontend;
         end
     endtask
 
-    function automatic bit next_line(input integer file, output string line);
-        if (file == 0) begin
-            return 1'b0;
-        end
-        while ($fgets(line, file) != 0) begin
-            if (line.len() > 1 && line[0] != "#") begin
-                return 1'b1;
+    task automatic next_line(input integer file, output string line, output bit found);
+        found = 1'b0;
+        line  = "";
+        while (file != 0 && !found) begin
+            if ($fgets(line, file) == 0) begin
+                break;
             end
+            found = line.len() > 1 && line[0] != "#";
         end
-        return 1'b0;
-    endfunction
+    endtask
 
     string  case_name;
     string  line;
@@ -146,7 +146,7 @@ module tb_frontend;
     string       keyword;
 
     task automatic read_event();
-        have_event = next_line(stimulus_file, line);
+        next_line(stimulus_file, line, have_event);
         if (have_event) begin
             void'($sscanf(line, "%d %d %d %h %h %d %d %d %h %h", event_cycle, event_reset, event_valid,
                           event_i, event_q, event_strobe, event_request, event_capture,
@@ -156,14 +156,14 @@ module tb_frontend;
     endtask
 
     task automatic read_expect();
-        have_expect = next_line(expect_file, line);
+        next_line(expect_file, line, have_expect);
         if (have_expect) begin
             void'($sscanf(line, "%d %h %h %d", expect_cycle, expect_i, expect_q, expect_first));
         end
     endtask
 
     task automatic read_write();
-        have_write = next_line(write_file, line);
+        next_line(write_file, line, have_write);
         if (have_write) begin
             void'($sscanf(line, "%d %h", write_address, write_word));
         end
@@ -218,6 +218,9 @@ module tb_frontend;
         if (!$value$plusargs("case=%s", case_name)) begin
             $fatal(1, "FAIL no +case= given");
         end
+        if (!$value$plusargs("error_limit=%d", error_limit)) begin
+            error_limit = 100;
+        end
         stimulus_file = $fopen({case_name, ".stim"}, "r");
         expect_file   = $fopen({case_name, ".expect"}, "r");
         write_file    = $fopen({case_name, ".re"}, "r");
@@ -225,7 +228,7 @@ module tb_frontend;
             $fatal(1, "FAIL cannot open %s.stim or .expect", case_name);
         end
         if (write_file != 0) begin
-            void'(next_line(write_file, line));
+            next_line(write_file, line, have_write);
             void'($sscanf(line, "%s %d", keyword, captures_expected));
             if (keyword != "captures") begin
                 $fatal(1, "FAIL %s.re has no captures line", case_name);
@@ -252,7 +255,7 @@ module tb_frontend;
         rst_n = 1'b1;
 
         cycle = 0;
-        while ((have_event || have_expect || reading || read_issued || cycle < last_event_cycle + 200) && errors < 100) begin
+        while ((have_event || have_expect || reading || read_issued || cycle < last_event_cycle + 200) && errors < error_limit) begin
 
             // drive the inputs that edge `cycle` samples
             rst_n            = 1'b1;
