@@ -85,7 +85,9 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 layout-picture: $(LAYOUT_DIR)/4_place.odb
 	DATABASE=$(LAYOUT_DIR)/4_place.odb DEF=$(LAYOUT_DIR)/4_place.def $(OPENROAD) scripts/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(LAYOUT_DIR)/4_place.def -rd image=$(PICTURE)
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(LAYOUT_DIR)/4_place.def -rd image=$(PICTURE) \
+	    > $(LAYOUT_DIR)/layout_picture.log 2>&1
+	@ls -l $(PICTURE)
 
 flow-ci: place check-floorplan
 

@@ -620,33 +620,38 @@ grid. Sign-off computes it from the activity of the workload run.
 11 Sample front end
 ===================
 
-This section holds the design of the rotator, the sine and cosine table, the
-subcarrier extractor and the RE buffers.
+The rotator, the sine and cosine table, the subcarrier extractor and the RE
+buffers are specified, with their widths, rounding and latencies, in the
+document "ntn_sync_engine: Sample Front End".
 
 12 Search datapath
 ==================
 
-This section holds the design of the search controller, the correlator
-lanes, the ramp rotator, the crossbar, the accumulator banks and the peak
-tracker.
+The search controller, the correlator lanes, the ramp rotator, the
+crossbar, the accumulator banks and the peak tracker are specified in the
+document "ntn_sync_engine: Search Datapath", with the bank schedule, the
+measured detection margin and the search cycle count at each lane count.
 
 13 Doppler predictor
 ====================
 
-This section holds the design of the predictor, its sign convention and its
-accuracy bound.
+The predictor's formats, algorithm, cycle count, sign convention and
+accuracy bound are specified in the document "ntn_sync_engine: Doppler
+Predictor".
 
 14 Control and crossings
 ========================
 
-This section holds the design of the register port, the capture sequencer,
-the GNSS time base, the result port and the clock-domain crossings.
+The register port, the capture sequencer, the GNSS time base, the result
+port and every clock-domain crossing are specified in the document
+"ntn_sync_engine: Control, Crossings and Result Port".
 
 15 Reference model
 ==================
 
-This section holds the bit-exact Python model, its NSSS generator and the
-test cases that it writes.
+The bit-exact Python model, its NSSS and OFDM generator and the test cases
+that it writes are described in the document "ntn_sync_engine: Reference
+Model".
 
 16 Verification and sign-off
 ============================

@@ -90,10 +90,30 @@ module ahb_master (
     transfers.push_back(item);
   endfunction
 
+  // Requests to the bus process
+  int  requested;
+  int  served;
+  bit  request_now;
+
   // Run every queued transfer back to back, results in responses[]
-  // The bus is driven at the falling edge, so every value is stable around the rising edge.
   // With start_now the caller is at a falling edge and the first address goes out at once.
+  // One process drives the bus, so the transfer loop is built once and not at every call.
   task automatic run(bit start_now = 1'b0);
+    request_now = start_now;
+    requested++;
+    wait (served == requested);
+  endtask
+
+  initial begin
+    forever begin
+      wait (requested != served);
+      execute(request_now);
+      served++;
+    end
+  end
+
+  // The bus is driven at the falling edge, so every value is stable around the rising edge.
+  task automatic execute(bit start_now);
     int count;
     int address_index;
     int data_index;

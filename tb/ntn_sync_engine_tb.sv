@@ -1183,10 +1183,10 @@ module ntn_sync_engine_tb;
   task automatic check_clk_reset_exit(string what);
     logic [31:0] status;
     realtime limit;
-    limit = rst_rise_time + 3.0 * clk_period + 4.0 * hclk_period;
     forever begin
       realtime start;
       @(negedge hclk);
+      limit = rst_rise_time + 3.0 * clk_period + 4.0 * hclk_period;
       start = $realtime + hclk_period / 2.0;
       ahb.push(1'b0, STATUS, '0);
       ahb.run(1'b1);
@@ -2138,6 +2138,7 @@ module ntn_sync_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    run_index = index_of_run(test_name);
     random_state = 32'h9E37_79B9 ^ (seed * 32'd2654435761);
     if (random_state == 0)
       random_state = 1;
@@ -2167,19 +2168,8 @@ module ntn_sync_engine_tb;
       end
     join_none
     power_up();
-    case (test_name)
-      "workload":     run_workload();
-      "cases":        run_cases();
-      "nco_load":     run_nco_load();
-      "ahb":          run_ahb();
-      "commit_sweep": run_commit_sweep();
-      "result_port":  run_result_port();
-      "reset_clk":    run_reset_clk();
-      "reset_ahb":    run_reset_ahb();
-      "reset_both":   run_reset_both();
-      "reset_sweep":  run_reset_sweep();
-      default:        fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
     clk_wait(32);
     if (!samples.idle())
       fail("samples still in flight at the end of the run");
@@ -2190,6 +2180,81 @@ module ntn_sync_engine_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+  // One process per run keeps each generated routine small
+  bit run_started;
+  bit run_finished;
+  int run_index;
+
+  function automatic int index_of_run(string name);
+    case (name)
+      "ahb":          return 1;
+      "commit_sweep": return 2;
+      "result_port":  return 3;
+      "reset_clk":    return 4;
+      "reset_ahb":    return 5;
+      "reset_both":   return 6;
+      "reset_sweep":  return 7;
+      default:        return 0;
+    endcase
+  endfunction
+
+  initial begin
+    wait (run_started);
+    if (run_index == 0) begin
+      if (test_name == "workload")
+        run_workload();
+      else if (test_name == "cases")
+        run_cases();
+      else if (test_name == "nco_load")
+        run_nco_load();
+      else
+        fail($sformatf("unknown run %s", test_name));
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started && run_index == 1);
+    run_ahb();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && run_index == 2);
+    run_commit_sweep();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && run_index == 3);
+    run_result_port();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && run_index == 4);
+    run_reset_clk();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && run_index == 5);
+    run_reset_ahb();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && run_index == 6);
+    run_reset_both();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && run_index == 7);
+    run_reset_sweep();
+    run_finished = 1'b1;
   end
 
   function automatic real run_limit_ns();
