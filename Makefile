@@ -93,3 +93,14 @@ flow-ci: place check-floorplan
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# =============================================================================
+# Tests and continuous integration
+# =============================================================================
+.PHONY: model-test ci
+
+model-test:
+	python3 -m unittest discover -s model/tests
+
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh

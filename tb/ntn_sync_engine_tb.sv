@@ -165,6 +165,7 @@ module ntn_sync_engine_tb;
   bit          prediction_pending;
   longint      sf9_strobe_cycle = -1;
   longint      last_sf9_end_cycle = -1;
+  longint      sf9_end_history[$];
   int          sf9_end_count;
   longint      last_epoch_cycle = -1;
   logic [23:0] last_epoch_tag;
@@ -182,6 +183,8 @@ module ntn_sync_engine_tb;
   int          search_requests[$];
   int          peak_requests[$];
   bit          service_enabled;
+  bit          service_busy;
+  bit          hammer_active;
 
   // irq and reset watch
   longint      irq_high_cycles;
@@ -300,6 +303,9 @@ module ntn_sync_engine_tb;
   function automatic void track_strobe(bit frame, longint cycle);
     if (subframe_index == 9 && subframe9_samples >= SUBFRAME9_SAMPLES) begin
       last_sf9_end_cycle = cycle;
+      sf9_end_history.push_back(cycle);
+      if (sf9_end_history.size() > 64)
+        void'(sf9_end_history.pop_front());
       sf9_end_count++;
     end
     if (frame)
@@ -333,6 +339,7 @@ module ntn_sync_engine_tb;
     subframe9_samples = 0;
     prediction_pending = 1'b0;
     last_sf9_end_cycle = -1;
+    sf9_end_history.delete();
     nco_requests.delete();
   endfunction
 
@@ -471,6 +478,14 @@ module ntn_sync_engine_tb;
     end
   end
 
+  // The last strobe that ended a subframe 9 at or before the given cycle
+  function automatic longint strobe_before(longint cycle);
+    for (int index = sf9_end_history.size() - 1; index >= 0; index--)
+      if (sf9_end_history[index] <= cycle)
+        return sf9_end_history[index];
+    return -1;
+  endfunction
+
   function automatic void check_completion(record_t item);
     completion_t entry;
     int relation;
@@ -484,8 +499,8 @@ module ntn_sync_engine_tb;
     if (lanes_known && int'(entry.cycles) * lanes > SEARCH_BUDGET)
       fail($sformatf("capture %0d: search of %0d cycles over the bound 70,200 / %0d = %0d",
                      entry.capture, entry.cycles, lanes, search_budget()));
-    if (last_sf9_end_cycle >= 0 && item.after_idle) begin
-      entry.measured = item.presented_cycle - last_sf9_end_cycle;
+    if (item.after_idle && strobe_before(item.presented_cycle) >= 0) begin
+      entry.measured = item.presented_cycle - strobe_before(item.presented_cycle);
       entry.measured_valid = 1'b1;
       relation = int'(entry.measured) - int'(entry.cycles);
       if (relation < 0 || relation > 3)
@@ -517,9 +532,11 @@ module ntn_sync_engine_tb;
     hresetn = 1'b1;
   endtask
 
+  // Returns at the falling edge before the first rising edge that may take a sample
   task automatic wait_samples_allowed();
-    while (!(rst_n && samples.edges_since_release >= 3))
+    do
       @(negedge clk);
+    while (!(rst_n && samples.edges_since_release >= 3));
   endtask
 
   task automatic power_up();
@@ -644,6 +661,12 @@ module ntn_sync_engine_tb;
     logic [31:0] rate;
     logic [71:0] expected;
     forever begin
+      service_busy = 1'b0;
+      if (hammer_active) begin
+        @(negedge hclk);
+        continue;
+      end
+      service_busy = 1'b1;
       if (nco_requests.size() != 0 && clk_cycle >= nco_requests[0].ready_cycle) begin
         request_t request;
         request = nco_requests.pop_front();
@@ -675,9 +698,11 @@ module ntn_sync_engine_tb;
       end else if (playback_done) begin
         break;
       end else begin
+        service_busy = 1'b0;
         @(negedge hclk);
       end
     end
+    service_busy = 1'b0;
   endtask
 
   // PEAK_CELL and PEAK_METRIC against the last peak record
@@ -820,7 +845,10 @@ module ntn_sync_engine_tb;
     if (playback_done)
       return;
     expected_seen = last_sf9_end_cycle + completions[0].measured;
-    wait_clk_cycle(expected_seen - 80);
+    wait_clk_cycle(expected_seen - 100);
+    // the register port is shared with the playback checks
+    wait (!service_busy);
+    hammer_active = 1'b1;
     reg_write(IRQ_STATUS, 32'h7);
     hclk_wait(2);
     if (irq !== 1'b0)
@@ -840,6 +868,7 @@ module ntn_sync_engine_tb;
     if (irq_high_cycles == irq_before)
       fail("CAPTURE_DONE of capture 1 lost: irq never rose while W1C writes ran across its set cycle");
     ahb.expect_read(IRQ_STATUS, 0, 32'h4);
+    hammer_active = 1'b0;
   endtask
 
   // =========================================================================
@@ -1235,14 +1264,14 @@ module ntn_sync_engine_tb;
         longint start_count;
         // the first window fills the queue with captures 0 to 3
         start_count = sf9_end_count;
-        wait (sf9_end_count == start_count + 5);
+        wait (sf9_end_count == start_count + 4);
         clk_wait(search_budget() + 100);
         ahb.expect_read(IRQ_STATUS, 0, 1 << IRQ_RESULT_OVERFLOW);
         if (result_valid !== 1'b1)
           fail("result_valid low with four words queued");
 
         // capture 4 finds the queue full
-        wait (sf9_end_count == start_count + 6);
+        wait (sf9_end_count == start_count + 5);
         clk_wait(search_budget() + 100);
         ahb.expect_read(IRQ_STATUS, 1 << IRQ_RESULT_OVERFLOW, 1 << IRQ_RESULT_OVERFLOW);
         hclk_wait(6);
@@ -1707,10 +1736,12 @@ module ntn_sync_engine_tb;
     records_before = results.records.size();
     hold_samples = 1'b1;
     rst_n = 1'b0;
+    rst_fall_time = $realtime;
     fork
       begin
         #(length_ns);
         rst_n = 1'b1;
+        rst_rise_time = $realtime;
       end
       stop_background();
       if (probe_command) begin
@@ -1751,18 +1782,11 @@ module ntn_sync_engine_tb;
 
   task automatic run_reset_clk();
     random_start_state();
-    reg_write(CMD, CMD_START);
-    commands_issued = 2;
 
-    // minimum length, CMD probed inside it
-    clk_wait(random_range(100, 3000));
-    clk_reset_pulse(100.0, 1'b1, "rst_n of 100 ns");
-    recover_and_capture("rst_n of 100 ns", 1'b1);
-
-    // mid-traffic, at random moments of the frame stream
-    for (int round = 0; round < 3; round++) begin
+    // round 0 at the minimum length with a CMD inside it, the others mid-traffic
+    for (int round = 0; round < 4; round++) begin
       string what;
-      what = $sformatf("rst_n mid-traffic %0d", round);
+      what = (round == 0) ? "rst_n of 100 ns" : $sformatf("rst_n mid-traffic %0d", round);
       stop_frames = 1'b0;
       // odd and even numbers of commands before the reset
       for (int count = 0; count <= round; count++)
@@ -1772,14 +1796,14 @@ module ntn_sync_engine_tb;
           while (!stop_frames)
             own_frame();
         end
-        background_traffic(1'b1);
+        if (round != 0)
+          background_traffic(1'b1);
         begin
-          longint moment;
-          // round 0 lands in subframe 9, round 1 in a search, round 2 anywhere
-          if (round == 0) begin
+          // round 1 lands in subframe 9, round 2 in a search, rounds 0 and 3 anywhere
+          if (round == 1) begin
             wait (subframe_index == 9);
             clk_wait(random_range(16, 16 * SUBFRAME9_SAMPLES - 16));
-          end else if (round == 1) begin
+          end else if (round == 2) begin
             int count;
             count = sf9_end_count;
             wait (sf9_end_count != count);
@@ -1788,7 +1812,10 @@ module ntn_sync_engine_tb;
             clk_wait(random_range(1000, 40000));
           end
           #(real'(random_range(0, 800)) / 100.0);
-          clk_reset_pulse(100.0 + real'(random_range(0, 3000)) / 10.0, 1'b0, what);
+          if (round == 0)
+            clk_reset_pulse(100.0, 1'b1, what);
+          else
+            clk_reset_pulse(100.0 + real'(random_range(0, 3000)) / 10.0, 1'b0, what);
           check_shadows({what, ": after traffic"});
           recover_and_capture(what, 1'b1);
           stop_frames = 1'b1;
@@ -1859,12 +1886,13 @@ module ntn_sync_engine_tb;
       string what;
       what = $sformatf("hresetn round %0d", round);
       // odd and even numbers of commands before the reset
+      // a command behind a pending COMMIT may be held
       for (int count = 0; count <= round; count++) begin
-        reg_write(CMD, (count % 2 == 0) ? CMD_START : CMD_COMMIT);
+        reg_write(CMD, (count % 2 == 0) ? CMD_START : CMD_COMMIT, 1'b1);
         commands_issued++;
       end
       if (round % 2 == 1)
-        reg_write(CMD, CMD_START);
+        reg_write(CMD, CMD_START, 1'b1);
       stop_frames = 1'b0;
       fork
         begin
@@ -2173,6 +2201,10 @@ module ntn_sync_engine_tb;
     clk_wait(32);
     if (!samples.idle())
       fail("samples still in flight at the end of the run");
+    if (error_count != 0)
+      foreach (results.records[index])
+        note($sformatf("record %0d: 0x%08h 0x%08h presented at clk %0d", index, results.records[index].word0,
+                       results.records[index].word1, results.records[index].presented_cycle));
     note($sformatf("run %s: %0d samples, %0d result records, %0d errors", test_name, samples.received_count,
                    results.records.size(), error_count));
     if (error_count == 0)
