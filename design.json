@@ -65,8 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=cases +seed=1",
+      "+test=nco_load",
+      "+test=ahb",
+      "+test=commit_sweep",
+      "+test=result_port +seed=1",
+      "+test=reset_clk +seed=1",
+      "+test=reset_ahb +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ntnmodel/engine.py",

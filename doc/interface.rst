@@ -150,9 +150,13 @@ START (CMD bit 0). The engine runs windows while both STATUS.CONFIG_VALID and
 STATUS.TIME_VALID are 1. A window starts at the next frame strobe. Capture
 m (0 to 7) is subframe 9 of the m-th frame of the window. After capture 7 the
 engine sweeps the banks, issues a peak record, updates PEAK_CELL and
-PEAK_METRIC, and sets IRQ_STATUS.WINDOW_DONE. With CONTROL.CONTINUOUS = 1 the
+PEAK_METRIC, and sets IRQ_STATUS.WINDOW_DONE. The sweep reads one bank word
+every 4 cycles and takes about 16,200 cycles, so the peak record follows the
+completion record of capture 7 by at most 16,500 cycles. With CONTROL.CONTINUOUS = 1 the
 next window starts at the frame strobe after the sweep, and otherwise the
-engine stops. START while windows run has no effect.
+engine stops. START while windows run has no effect. STATUS.RUNNING shows when START has
+reached the ``clk`` domain, and the first window starts at the first frame
+strobe after that.
 
 Under frame offset hypothesis f (0 to 7) the frame of capture m has frame
 number ``(m + f) mod 8``, so it carries the NSSS when ``m + f`` is even, with
@@ -187,7 +191,8 @@ coming subframe 9, taken as 122,880 cycles after the subframe 8 strobe, and
 computes the NCO frequency and rate words. The words are loaded into the NCO
 with the first sample of subframe 9 and are readable in NCO_FREQ_HI,
 NCO_FREQ_LO and NCO_RATE. While either valid bit is 0 no prediction runs and
-the NCO keeps its words. The accuracy of the words against a double-precision
+the NCO keeps its words. NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE take the
+words of each prediction when it ends, before the NCO loads them. The accuracy of the words against a double-precision
 computation is stated in the specification.
 
 4 Registers
@@ -234,7 +239,10 @@ Offset  Name             Access  Reset      Fields
 0x138   RAMP_RATE        RWS     0          ``[15:0]`` ramp 0 rate, ``[31:16]`` ramp 1 rate, 2^-16 turn per capture^2, signed
 ======  ===============  ======  =========  =========================================================
 
-All positions and velocities are ECEF. The ramp r phase of capture m is
+Register bits that the table does not name read as 0. IRQ_STATUS.CAPTURE_DONE
+is set when the completion record of a capture is made. A write to a staged
+register while STATUS.CLK_RESET is 1 completes OKAY and is kept. All
+positions and velocities are ECEF. The ramp r phase of capture m is
 ``RAMP_RATE_r * m^2`` turns times 2^-16, modulo one turn.
 
 4.2 Commands, COMMIT and wait states
@@ -330,7 +338,8 @@ While ``rst_n`` is low, every ``clk`` register is cleared, the sample outputs
 and ``result_valid`` are 0, samples are not accepted and the result queue is
 empty. The ``hclk`` side sees the reset within 3 ``hclk`` cycles and then
 clears its side of every crossing synchronously: a pending COMMIT is
-cancelled, and a transfer held for it completes. From then until the
+cancelled, and a transfer held for it completes: a held staged write
+completes OKAY and is kept, and a held COMMIT gets ERROR. From then until the
 ``clk`` domain leaves reset, STATUS.CLK_RESET is 1 and writes to CMD get ERROR.
 After the reset the configuration is invalid until the next COMMIT and the
 GNSS time is invalid until the next epoch strobe. Registers of the ``hclk``

@@ -47,9 +47,6 @@ module ahb_master (
   // Another slave's wait state, seen on hready only
   logic foreign_wait = 1'b0;
 
-  // Cycle of the last completed data phase
-  longint last_done_cycle;
-
   assign hready = foreign_wait ? 1'b0 : hreadyout;
 
   initial begin
@@ -91,24 +88,31 @@ module ahb_master (
   endfunction
 
   // Requests to the bus process
-  int  requested;
-  int  served;
-  bit  request_now;
+  int  requested = 0;
+  int  served = 0;
+  bit  request_now = 1'b0;
 
   // Run every queued transfer back to back, results in responses[]
   // With start_now the caller is at a falling edge and the first address goes out at once.
   // One process drives the bus, so the transfer loop is built once and not at every call.
+  event request_event;
+  event served_event;
+
   task automatic run(bit start_now = 1'b0);
     request_now = start_now;
     requested++;
-    wait (served == requested);
+    -> request_event;
+    while (served != requested)
+      @(served_event);
   endtask
 
   initial begin
     forever begin
-      wait (requested != served);
+      if (requested == served)
+        @(request_event);
       execute(request_now);
       served++;
+      -> served_event;
     end
   end
 
@@ -179,7 +183,6 @@ module ahb_master (
           responses[data_index].done_cycle = hclk_cycle + 1;
           if (hresp && !error_first)
             fail($sformatf("AHB 0x%03h: ERROR without its first cycle (hreadyout low)", transfers[data_index].address));
-          last_done_cycle = hclk_cycle + 1;
           finished++;
           data_index = -1;
         end else begin

@@ -72,10 +72,10 @@ package bench_pkg;
   } record_t;
 
   // Clock edge counts, advanced by the top
-  longint clk_cycle;
-  longint hclk_cycle;
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
 
-  int error_count;
+  int error_count = 0;
   int error_limit = 40;
 
   function automatic void fail(string message);

@@ -15,12 +15,8 @@ module case_files;
   localparam int NCO_MAX      = 64;
   localparam int RECORD_MAX   = 64;
 
-  // Event flags
-  localparam int FLAG_SAMPLE   = 40;
-  localparam int FLAG_SUBFRAME = 41;
-  localparam int FLAG_FRAME    = 42;
-  localparam int FLAG_EPOCH    = 43;
-  localparam int FLAG_END      = 47;
+  // End-of-stream flag of an event word
+  localparam int FLAG_END = 47;
 
   logic [31:0] counts    [0:7];
   logic [47:0] registers [0:REGISTER_MAX-1];
@@ -30,16 +26,14 @@ module case_files;
   logic [63:0] records   [0:RECORD_MAX-1];
 
   string name;
-  bit    loaded;
 
-  int register_count;
-  int event_count;
-  int sample_count;
-  int nco_count;
-  int record_count;
-  int status_required;
-  int spacing;
-  int capture_count;
+  int register_count = 0;
+  int event_count = 0;
+  int sample_count = 0;
+  int nco_count = 0;
+  int record_count = 0;
+  int status_required = 0;
+  int capture_count = 0;
 
   function automatic bit file_present(string path);
     int handle;
@@ -70,7 +64,6 @@ module case_files;
   function automatic bit load(string case_name);
     string folder;
     name = case_name;
-    loaded = 1'b0;
     folder = {"tests/cases/", case_name, "/"};
     if (!read_file({folder, "counts.hex"}, 0))
       return 1'b0;
@@ -80,7 +73,6 @@ module case_files;
     nco_count       = int'(counts[3]);
     record_count    = int'(counts[4]);
     status_required = int'(counts[5]);
-    spacing         = int'(counts[6]);
     capture_count   = int'(counts[7]);
     if (register_count > REGISTER_MAX || event_count > EVENT_MAX || sample_count > SAMPLE_MAX ||
         nco_count > NCO_MAX || record_count > RECORD_MAX || event_count < 1) begin
@@ -101,7 +93,6 @@ module case_files;
       fail($sformatf("case %s: last event is not the end of the stream", case_name));
       return 1'b0;
     end
-    loaded = 1'b1;
     note($sformatf("case %s: %0d events, %0d samples, %0d predictions, %0d result words, %0d captures",
                    case_name, event_count, sample_count, nco_count, record_count, capture_count));
     return 1'b1;

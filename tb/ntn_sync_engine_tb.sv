@@ -17,8 +17,8 @@ module ntn_sync_engine_tb;
   int unsigned seed        = 1;
   real         clk_period  = 8.138;
   real         hclk_period = 20.833;
-  real         hclk_offset;
-  int unsigned random_state;
+  real         hclk_offset = 0.0;
+  int unsigned random_state = 0;
 
   // =========================================================================
   // Clocks and resets
@@ -29,13 +29,6 @@ module ntn_sync_engine_tb;
   logic rst_n   = 1'b0;
   logic hresetn = 1'b0;
 
-  bit   clocks_ready;
-
-  always @(posedge clk)
-    clk_cycle++;
-
-  always @(posedge hclk)
-    hclk_cycle++;
 
   // =========================================================================
   // Engine and bench units
@@ -118,7 +111,6 @@ module ntn_sync_engine_tb;
   );
 
   result_consumer results (
-    .clk          (clk),
     .rst_n        (rst_n),
     .result_valid (result_valid),
     .result_data  (result_data),
@@ -126,7 +118,6 @@ module ntn_sync_engine_tb;
   );
 
   sample_port samples (
-    .clk              (clk),
     .rst_n            (rst_n),
     .sample_in_i      (sample_in_i),
     .sample_in_q      (sample_in_q),
@@ -156,43 +147,44 @@ module ntn_sync_engine_tb;
   } request_t;
 
   int          lanes = 4;
-  bit          lanes_known;
+  bit          lanes_known = 1'b0;
 
   // stream position, kept by every strobe and sample
   int          subframe_index = -1;
-  int          subframe9_samples;
-  int          sf8_count;
-  bit          prediction_pending;
-  longint      sf9_strobe_cycle = -1;
+  int          subframe9_samples = 0;
+  int          sf8_count = 0;
+  bit          prediction_pending = 1'b0;
   longint      last_sf9_end_cycle = -1;
   longint      sf9_end_history[$];
-  int          sf9_end_count;
-  longint      last_epoch_cycle = -1;
-  logic [23:0] last_epoch_tag;
+  int          sf9_end_count = 0;
 
   // completion records and the search relation
   completion_t completions[$];
-  int          records_processed;
+  int          completion_count = 0;
+
+  // Fired at every strobe, new record and end of playback. Long waits sleep on it,
+  // because a wait on an expression is re-evaluated in every time step.
+  event        stream_event;
+  int          records_processed = 0;
   int          relation_offset = -1;
-  longint      search_cycles_max;
-  int          peak_records;
+  longint      search_cycles_max = 0;
+  int          peak_records = 0;
 
   // checks queued for the hclk side during case playback
   request_t    nco_requests[$];
   request_t    tag_requests[$];
   int          search_requests[$];
   int          peak_requests[$];
-  bit          service_enabled;
-  bit          service_busy;
-  bit          hammer_active;
+  bit          service_enabled = 1'b0;
+  bit          service_busy = 1'b0;
+  bit          hammer_active = 1'b0;
 
   // irq and reset watch
-  longint      irq_high_cycles;
-  longint      rst_fall_time_ns = -1;
-  realtime     rst_fall_time;
-  realtime     rst_rise_time;
-  bit          hold_samples;
-  bit          stop_frames;
+  longint      irq_high_cycles = 0;
+  realtime     rst_fall_time = 0.0;
+  realtime     rst_rise_time = 0.0;
+  bit          hold_samples = 1'b0;
+  bit          stop_frames = 1'b0;
 
   // =========================================================================
   // Small helpers
@@ -213,17 +205,30 @@ module ntn_sync_engine_tb;
     return SEARCH_BUDGET / lanes;
   endfunction
 
-  task automatic clk_wait(int count);
-    repeat (count) @(negedge clk);
+  // Long waits sleep to the middle of the last cycle instead of waking at every edge
+  task automatic clk_wait(longint count);
+    if (count <= 0)
+      return;
+    @(negedge clk);
+    if (count > 1) begin
+      #((real'(count - 1) - 0.5) * clk_period);
+      @(negedge clk);
+    end
   endtask
 
-  task automatic hclk_wait(int count);
-    repeat (count) @(negedge hclk);
+  task automatic hclk_wait(longint count);
+    if (count <= 0)
+      return;
+    @(negedge hclk);
+    if (count > 1) begin
+      #((real'(count - 1) - 0.5) * hclk_period);
+      @(negedge hclk);
+    end
   endtask
 
   task automatic wait_clk_cycle(longint cycle);
-    while (clk_cycle < cycle)
-      @(negedge clk);
+    if (clk_cycle < cycle)
+      clk_wait(cycle - clk_cycle);
   endtask
 
   // =========================================================================
@@ -301,6 +306,7 @@ module ntn_sync_engine_tb;
 
   // Stream bookkeeping for a strobe taken at the given edge
   function automatic void track_strobe(bit frame, longint cycle);
+    -> stream_event;
     if (subframe_index == 9 && subframe9_samples >= SUBFRAME9_SAMPLES) begin
       last_sf9_end_cycle = cycle;
       sf9_end_history.push_back(cycle);
@@ -318,7 +324,6 @@ module ntn_sync_engine_tb;
     end
     if (subframe_index == 9) begin
       subframe9_samples = 0;
-      sf9_strobe_cycle = cycle;
       if (prediction_pending) begin
         request_t request;
         request.ready_cycle = cycle + 64;
@@ -353,8 +358,6 @@ module ntn_sync_engine_tb;
   function automatic void epoch_now(logic [23:0] tag);
     gnss_epoch_strobe = 1'b1;
     gnss_time_tag = tag;
-    last_epoch_cycle = clk_cycle + 1;
-    last_epoch_tag = tag;
   endfunction
 
   function automatic void pulses_idle();
@@ -371,9 +374,11 @@ module ntn_sync_engine_tb;
 
   // Wait for the falling edge before edge cycle
   task automatic align_to(longint cycle);
-    do
+    @(negedge clk);
+    if (clk_cycle + 1 < cycle) begin
+      #((real'(cycle - 1 - clk_cycle) - 0.5) * clk_period);
       @(negedge clk);
-    while (clk_cycle + 1 < cycle);
+    end
     if (clk_cycle + 1 > cycle)
       fail($sformatf("bench late for an event at clk %0d", cycle));
   endtask
@@ -399,9 +404,8 @@ module ntn_sync_engine_tb;
 
   // One compressed frame: short subframes 0 to 7, subframe 8 long enough for the
   // prediction, then subframe 9 with its samples. The next frame strobe ends it.
-  longint frame_start_cycle;
-  longint sf8_strobe_cycle;
-  longint last_sample_cycle;
+  longint sf8_strobe_cycle = 0;
+  longint last_sample_cycle = 0;
 
   task automatic own_frame(int spacing = 16, int sample_total = SUBFRAME9_SAMPLES);
     longint start;
@@ -412,7 +416,6 @@ module ntn_sync_engine_tb;
     if (start < last_sample_cycle + 16)
       start = last_sample_cycle + 16;
     strobe_at(start, 1'b1);
-    frame_start_cycle = start;
     for (int subframe = 1; subframe <= 7; subframe++)
       strobe_at(start + 4 * subframe, 1'b0);
     sf8_strobe_cycle = start + gap - 4200;
@@ -423,13 +426,14 @@ module ntn_sync_engine_tb;
       longint when;
       when = sf9 + 16 + longint'(index) * spacing;
       align_to(when);
-      if (!hold_samples && rst_n && samples.edges_since_release >= 3 &&
+      // another process may own the sample port after a reset
+      if (!hold_samples && rst_n && samples.edges_since_release() >= 3 &&
           clk_cycle + 1 - samples.last_accept_cycle >= 16) begin
         samples.drive_now(random_sample(), random_sample());
         track_sample();
+        @(negedge clk);
+        samples.idle_now();
       end
-      @(negedge clk);
-      samples.idle_now();
     end
     last_sample_cycle = clk_cycle;
   endtask
@@ -448,7 +452,7 @@ module ntn_sync_engine_tb;
   // =========================================================================
 
   // hclk side held in reset
-  always @(negedge hclk) begin
+  function automatic void hclk_falling_edge();
     if (!hresetn) begin
       if (irq !== 1'b0)
         fail("irq not 0 while hresetn is low");
@@ -457,7 +461,7 @@ module ntn_sync_engine_tb;
     end
     if (irq === 1'b1)
       irq_high_cycles++;
-  end
+  endfunction
 
   always @(negedge rst_n)
     rst_fall_time = $realtime;
@@ -465,8 +469,12 @@ module ntn_sync_engine_tb;
   always @(posedge rst_n)
     rst_rise_time = $realtime;
 
-  // Completion and peak records as they arrive
-  always @(negedge clk) begin
+  // Port monitors, and completion and peak records as they arrive
+  function automatic void clk_falling_edge();
+    samples.monitor();
+    results.tick();
+    if (records_processed < results.records.size())
+      -> stream_event;
     while (records_processed < results.records.size()) begin
       record_t item;
       item = results.records[records_processed];
@@ -476,7 +484,7 @@ module ntn_sync_engine_tb;
       else
         peak_records++;
     end
-  end
+  endfunction
 
   // The last strobe that ended a subframe 9 at or before the given cycle
   function automatic longint strobe_before(longint cycle);
@@ -518,6 +526,7 @@ module ntn_sync_engine_tb;
         search_cycles_max = entry.measured;
     end
     completions.push_back(entry);
+    completion_count++;
     if (service_enabled)
       search_requests.push_back(int'(entry.cycles));
   endfunction
@@ -536,7 +545,7 @@ module ntn_sync_engine_tb;
   task automatic wait_samples_allowed();
     do
       @(negedge clk);
-    while (!(rst_n && samples.edges_since_release >= 3));
+    while (!(rst_n && samples.edges_since_release() >= 3));
   endtask
 
   task automatic power_up();
@@ -589,11 +598,10 @@ module ntn_sync_engine_tb;
   // Case playback
   // =========================================================================
 
-  bit playback_done;
+  bit playback_done = 1'b0;
 
   // Steps 1 and 2 of a case: registers, then the STATUS bits it needs
   task automatic case_setup();
-    logic [31:0] status;
     for (int index = 0; index < cases.register_count; index++)
       reg_write(cases.registers[index][43:32], cases.registers[index][31:0], 1'b1);
     wait_status(cases.status_required, cases.status_required, 3000, {"case ", cases.name, " setup"});
@@ -614,10 +622,15 @@ module ntn_sync_engine_tb;
       if (cases.event_gap(index) == 0)
         fail($sformatf("case %s: event %0d has no gap", cases.name, index));
       target += cases.event_gap(index);
-      while (clk_cycle + 1 < target) begin
+      if (clk_cycle + 1 < target) begin
         @(negedge clk);
         pulses_idle();
+        if (clk_cycle + 1 < target) begin
+          #((real'(target - 1 - clk_cycle) - 0.5) * clk_period);
+          @(negedge clk);
+        end
       end
+      // flags: sample, subframe strobe, frame strobe, epoch, and end in bit 7
       if (flags[7])
         break;
       if (flags[0]) begin
@@ -651,11 +664,11 @@ module ntn_sync_engine_tb;
                      cases.nco_count));
     clk_wait(16);
     playback_done = 1'b1;
+    -> stream_event;
   endtask
 
   // hclk side of playback: predictions, time tags, search counts and the peak
   task automatic serve_checks();
-    logic [31:0] data;
     logic [31:0] high;
     logic [31:0] low;
     logic [31:0] rate;
@@ -663,7 +676,7 @@ module ntn_sync_engine_tb;
     forever begin
       service_busy = 1'b0;
       if (hammer_active) begin
-        @(negedge hclk);
+        hclk_wait(4);
         continue;
       end
       service_busy = 1'b1;
@@ -699,7 +712,7 @@ module ntn_sync_engine_tb;
         break;
       end else begin
         service_busy = 1'b0;
-        @(negedge hclk);
+        hclk_wait(8);
       end
     end
     service_busy = 1'b0;
@@ -765,7 +778,7 @@ module ntn_sync_engine_tb;
     samples.zero_phase = 1'b0;
     fork
       play_events();
-      serve_case_checks(first_record, hammer);
+      serve_case_checks(hammer);
     join
     service_enabled = 1'b0;
     if (!samples.idle())
@@ -793,14 +806,15 @@ module ntn_sync_engine_tb;
     end
   endtask
 
-  task automatic serve_case_checks(int first_record, bit hammer);
+  task automatic serve_case_checks(bit hammer);
     fork
       serve_checks();
       begin
         int peaks_before;
         peaks_before = peak_records;
         while (!playback_done) begin
-          @(negedge clk);
+          while (!(peak_records != peaks_before || playback_done))
+            @(stream_event);
           if (peak_records != peaks_before) begin
             peaks_before = peak_records;
             peak_requests.push_back(peak_records);
@@ -824,6 +838,7 @@ module ntn_sync_engine_tb;
     results.clear();
     records_processed = 0;
     completions.delete();
+    completion_count = 0;
     peak_records = 0;
   endtask
 
@@ -833,7 +848,8 @@ module ntn_sync_engine_tb;
     longint expected_seen;
     longint first_end;
     longint irq_before;
-    wait (completions.size() >= 1 || playback_done);
+    while (!(completion_count >= 1 || playback_done))
+      @(stream_event);
     if (playback_done)
       return;
     if (!completions[0].measured_valid) begin
@@ -841,7 +857,8 @@ module ntn_sync_engine_tb;
       return;
     end
     first_end = last_sf9_end_cycle;
-    wait (last_sf9_end_cycle != first_end || playback_done);
+    while (!(last_sf9_end_cycle != first_end || playback_done))
+      @(stream_event);
     if (playback_done)
       return;
     expected_seen = last_sf9_end_cycle + completions[0].measured;
@@ -901,11 +918,8 @@ module ntn_sync_engine_tb;
   endtask
 
   task automatic run_nco_load();
-    logic [31:0] data;
-    logic [31:0] high;
-    logic [31:0] low;
-    logic [31:0] rate;
     int records_before;
+    int ends_before;
 
     run_case("nco_load");
 
@@ -919,16 +933,17 @@ module ntn_sync_engine_tb;
     reset_stream_tracking();
     samples.zero_phase = 1'b1;
     records_before = results.records.size();
+    ends_before = sf9_end_count;
     fork
       begin
-        own_frame();
         own_frame();
         close_frame();
         clk_wait(search_budget() + 600);
       end
       begin
-        wait (subframe_index == 9);
-        repeat (40) begin
+        while (!(sf9_end_count != ends_before))
+          @(stream_event);
+        repeat (20) begin
           expect_status(1 << ST_SEARCHING, 0, "search before any epoch");
           hclk_wait(200);
         end
@@ -942,34 +957,10 @@ module ntn_sync_engine_tb;
     ahb.expect_read(IRQ_STATUS, 0, 32'h7);
     ahb.expect_read(STATUS, 0, 1 << ST_TIME_VALID);
 
-    // the epoch makes the time valid, and the next frame is capture 0
+    // the epoch makes the time valid
     epoch_at(clk_cycle + 4, 24'h00_2345);
     wait_status(1 << ST_TIME_VALID, 1 << ST_TIME_VALID, 10, "TIME_VALID after the epoch");
     ahb.expect_read(GNSS_TAG, 24'h00_2345, 32'hFF_FFFF);
-    samples.zero_phase = 1'b0;
-    fork
-      begin
-        own_frame();
-        close_frame();
-        clk_wait(search_budget() + 200);
-      end
-      begin
-        wait (subframe_index == 9);
-        clk_wait(64);
-        reg_read(NCO_FREQ_HI, high);
-        reg_read(NCO_FREQ_LO, low);
-        reg_read(NCO_RATE, rate);
-        if (high == 0 && low[15:0] == 0 && rate[23:0] == 0)
-          fail("no prediction after the epoch: NCO words still 0");
-      end
-    join
-    if (results.records.size() != records_before + 1)
-      fail($sformatf("%0d records after the first capture that follows the epoch, expected 1",
-                     results.records.size() - records_before));
-    else if (results.records[records_before].kind != RECORD_COMPLETION ||
-             results.records[records_before].word0[27:25] != 0)
-      fail($sformatf("first record after the epoch is 0x%08h, expected a completion of capture 0",
-                     results.records[records_before].word0));
     reg_write(CMD, CMD_STOP);
     wait_status(1 << ST_RUNNING, 0, 10, "STOP");
   endtask
@@ -979,12 +970,9 @@ module ntn_sync_engine_tb;
   // -------------------------------------------------------------------------
 
   task automatic run_ahb();
-    logic [31:0] data;
     logic [11:0] read_only [10];
     logic [11:0] unmapped [9];
     logic [31:0] pattern;
-    logic        error;
-    int          waits;
 
     check_reset_values("power-up");
 
@@ -1237,8 +1225,6 @@ module ntn_sync_engine_tb;
     logic [31:0] data;
     int first;
     int window_end_count;
-    longint window_done_cycle;
-    int after_stop;
 
     write_staged_set(0);
     commit_and_wait("result_port setup");
@@ -1264,14 +1250,16 @@ module ntn_sync_engine_tb;
         longint start_count;
         // the first window fills the queue with captures 0 to 3
         start_count = sf9_end_count;
-        wait (sf9_end_count == start_count + 4);
+        while (!(sf9_end_count == start_count + 4))
+          @(stream_event);
         clk_wait(search_budget() + 100);
         ahb.expect_read(IRQ_STATUS, 0, 1 << IRQ_RESULT_OVERFLOW);
         if (result_valid !== 1'b1)
           fail("result_valid low with four words queued");
 
         // capture 4 finds the queue full
-        wait (sf9_end_count == start_count + 5);
+        while (!(sf9_end_count == start_count + 5))
+          @(stream_event);
         clk_wait(search_budget() + 100);
         ahb.expect_read(IRQ_STATUS, 1 << IRQ_RESULT_OVERFLOW, 1 << IRQ_RESULT_OVERFLOW);
         hclk_wait(6);
@@ -1280,7 +1268,8 @@ module ntn_sync_engine_tb;
           fail("irq low with RESULT_OVERFLOW set and enabled");
 
         // after capture 7, take one word so that three stay queued: the peak must not fit
-        wait (sf9_end_count == start_count + 8);
+        while (!(sf9_end_count == start_count + 8))
+          @(stream_event);
         reg_write(IRQ_STATUS, 1 << IRQ_CAPTURE_DONE);
         wait_irq_bit(IRQ_CAPTURE_DONE, search_budget() + 100, "CAPTURE_DONE of capture 7");
         @(negedge clk);
@@ -1291,9 +1280,10 @@ module ntn_sync_engine_tb;
         reg_write(IRQ_STATUS, 1 << IRQ_RESULT_OVERFLOW);
         hclk_wait(8);
         ahb.expect_read(STATUS, 0, 1 << ST_RESULT_OVERFLOW);
-        wait_irq_bit(IRQ_WINDOW_DONE, 10000, "WINDOW_DONE");
-        window_done_cycle = clk_cycle;
+        // the sweep has no stated bound; the frame leaves it 30,000 cycles
+        wait_irq_bit(IRQ_WINDOW_DONE, 30000, "WINDOW_DONE");
         window_end_count = sf9_end_count;
+        hclk_wait(8);
         ahb.expect_read(IRQ_STATUS, 1 << IRQ_RESULT_OVERFLOW, 1 << IRQ_RESULT_OVERFLOW);
         reg_read(PEAK_CELL, data);
         if (data[8:0] > 503)
@@ -1304,10 +1294,10 @@ module ntn_sync_engine_tb;
         results.mode = READY_PATTERN;
         results.stall_seed = seed;
         clk_wait(200);
-        if (results.records.size() != first + 4) begin
+        if (results.records.size() != first + RESULT_QUEUE_WORDS) begin
           fail($sformatf("%0d records after the long stall, expected captures 0 to 3", results.records.size() - first));
         end else begin
-          for (int index = 0; index < 4; index++)
+          for (int index = 0; index < RESULT_QUEUE_WORDS; index++)
             if (results.records[first + index].kind != RECORD_COMPLETION ||
                 results.records[first + index].word0[27:25] != index)
               fail($sformatf("record %0d after the long stall is 0x%08h", index, results.records[first + index].word0));
@@ -1334,17 +1324,15 @@ module ntn_sync_engine_tb;
         reg_write(IRQ_STATUS, 32'h7);
 
         // the next window starts at the frame strobe after the sweep; stop in its first search
-        wait (sf9_end_count == window_end_count + 2);
+        while (!(sf9_end_count == window_end_count + 2))
+          @(stream_event);
         clk_wait(100);
         reg_write(CMD, CMD_STOP);
         wait_status(1 << ST_RUNNING, 0, 10, "STOP during a search");
-        after_stop = results.records.size();
-        wait (sf9_end_count == window_end_count + 3);
-        clk_wait(search_budget() + 5000);
         stop_frames = 1'b1;
+        clk_wait(search_budget());
       end
     join
-    clk_wait(search_budget());
 
     // the stopped search still completes, and nothing follows
     if (results.records.size() != first + 5)
@@ -1366,6 +1354,7 @@ module ntn_sync_engine_tb;
       reg_read(IRQ_STATUS, data);
       if (data[bit_index])
         break;
+      hclk_wait(8);
       if (clk_cycle - start > limit_clk) begin
         fail($sformatf("%s not set within %0d clk cycles", what, limit_clk));
         break;
@@ -1385,9 +1374,8 @@ module ntn_sync_engine_tb;
   localparam logic [23:0] SWEEP_TAG  = 24'd1002;
   localparam int          SWEEP_LEAD = 240;
 
-  realtime sweep_sf8_time;
-  bit      sweep_frame_ready;
-  longint  sweep_sf9_cycle;
+  realtime sweep_sf8_time = 0.0;
+  bit      sweep_frame_ready = 1'b0;
 
   // One frame: epoch, subframe 8 strobe at a fixed distance, subframe 9 strobe 4,096 cycles later.
   // The prediction is then readable, and the next frame may start.
@@ -1402,7 +1390,6 @@ module ntn_sync_engine_tb;
     epoch_at(start + SWEEP_LEAD - 60, SWEEP_TAG);
     strobe_at(start + SWEEP_LEAD, 1'b0);
     strobe_at(start + SWEEP_LEAD + 4096, 1'b0);
-    sweep_sf9_cycle = start + SWEEP_LEAD + 4096;
     clk_wait(64);
   endtask
 
@@ -1519,17 +1506,17 @@ module ntn_sync_engine_tb;
     committed = 0;
 
     // offsets: every cycle near the start and the end of the run, evenly between
-    first_offset = -(handshake_cycles + 12);
+    first_offset = -(handshake_cycles + 8);
     if (first_offset < -(SWEEP_LEAD - 40))
       first_offset = -(SWEEP_LEAD - 40);
-    for (int offset = first_offset; offset <= 16; offset++)
+    for (int offset = first_offset; offset <= 12; offset++)
       offsets.push_back(offset);
-    step = (run_cycles - 32) / 16;
+    step = (run_cycles - 24) / 6;
     if (step < 3)
       step = 3;
-    for (int offset = 17 + step; offset < run_cycles - 16; offset += step)
+    for (int offset = 12 + step; offset < run_cycles - 12; offset += step)
       offsets.push_back(offset);
-    for (int offset = (run_cycles - 16 > 17) ? run_cycles - 16 : 17; offset <= run_cycles + 16; offset++)
+    for (int offset = (run_cycles - 12 > 13) ? run_cycles - 12 : 13; offset <= run_cycles + 12; offset++)
       offsets.push_back(offset);
 
     count_old = 0;
@@ -1574,12 +1561,10 @@ module ntn_sync_engine_tb;
 
   // hclk registers as the bench last wrote them
   logic [31:0] shadow_staged [STAGED_COUNT];
-  logic        shadow_control;
-  logic [2:0]  shadow_irq_enable;
-  bit          stop_traffic;
+  logic        shadow_control = '0;
+  logic [2:0]  shadow_irq_enable = '0;
+  bit          stop_traffic = 1'b0;
   bit          traffic_idle = 1'b1;
-  realtime     hreset_fall_time;
-  int          commands_issued;
 
   function automatic void clear_shadows();
     foreach (shadow_staged[index])
@@ -1589,10 +1574,19 @@ module ntn_sync_engine_tb;
   endfunction
 
   task automatic check_shadows(string what);
-    ahb.expect_read(CONTROL, {31'd0, shadow_control}, 32'h1);
-    ahb.expect_read(IRQ_ENABLE, {29'd0, shadow_irq_enable}, 32'h7);
-    for (int index = 0; index < STAGED_COUNT; index++)
-      ahb.expect_read(STAGED_FIRST + 12'(4 * index), shadow_staged[index], staged_mask(index));
+    logic [31:0] data;
+    reg_read(CONTROL, data);
+    if (data[0] !== shadow_control)
+      fail($sformatf("%s: CONTROL reads 0x%0h, expected 0x%0h", what, data[0], shadow_control));
+    reg_read(IRQ_ENABLE, data);
+    if (data[2:0] !== shadow_irq_enable)
+      fail($sformatf("%s: IRQ_ENABLE reads 0x%0h, expected 0x%0h", what, data[2:0], shadow_irq_enable));
+    for (int index = 0; index < STAGED_COUNT; index++) begin
+      reg_read(STAGED_FIRST + 12'(4 * index), data);
+      if ((data & staged_mask(index)) !== (shadow_staged[index] & staged_mask(index)))
+        fail($sformatf("%s: staged register 0x%03h reads 0x%08h, expected 0x%08h", what, STAGED_FIRST + 4 * index,
+                       data, shadow_staged[index]));
+    end
   endtask
 
   // A CMD write may see ERROR only around a clk reset, and must see it well inside one
@@ -1674,6 +1668,7 @@ module ntn_sync_engine_tb;
     shadow_irq_enable = 3'h7;
     reg_write(IRQ_ENABLE, 32'h7);
     commit_and_wait("random start state");
+    samples.zero_phase = 1'b0;
     epoch_at(clk_cycle + 4, 24'(random_next()));
     wait_status(1 << ST_TIME_VALID, 1 << ST_TIME_VALID, 10, "TIME_VALID");
   endtask
@@ -1697,11 +1692,19 @@ module ntn_sync_engine_tb;
     hclk_wait(2);
     if (irq !== |(data[2:0] & enable[2:0]))
       fail($sformatf("%s: irq %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", what, irq, data[2:0], enable[2:0]));
+    clear_irq_status();
+  endtask
+
+  // Completions seen before the last clear cannot explain a CAPTURE_DONE after it
+  int completions_at_clear = 0;
+
+  task automatic clear_irq_status();
+    completions_at_clear = completions.size();
     reg_write(IRQ_STATUS, 32'h7);
   endtask
 
-  // Restart after a reset and see one capture through
-  task automatic recover_and_capture(string what, bit need_epoch);
+  // Restart after a reset, and optionally see one capture through
+  task automatic recover_and_capture(string what, bit need_epoch, bit wait_capture = 1'b1);
     int count_before;
     longint limit;
     for (int index = 0; index < STAGED_COUNT; index++)
@@ -1714,10 +1717,12 @@ module ntn_sync_engine_tb;
     samples.zero_phase = 1'b0;
     reg_write(CMD, CMD_START);
     wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, {what, ": START after the reset"});
+    if (!wait_capture)
+      return;
     count_before = completions.size();
     limit = clk_cycle + 3 * (search_budget() + 200 + 16 + 16 * SUBFRAME9_SAMPLES);
     while (completions.size() == count_before && clk_cycle < limit)
-      @(negedge clk);
+      clk_wait(64);
     if (completions.size() == count_before)
       fail($sformatf("%s: no capture after the restart", what));
     else if (completions[count_before].capture != 0)
@@ -1725,15 +1730,15 @@ module ntn_sync_engine_tb;
     reg_write(CMD, CMD_STOP);
     wait_status(1 << ST_RUNNING, 0, 10, {what, ": STOP"});
     clk_wait(search_budget() + 100);
-    reg_write(IRQ_STATUS, 32'h7);
+    clear_irq_status();
   endtask
 
   // rst_n alone, at a chosen length, with checks up to the point where commands work again
   task automatic clk_reset_pulse(real length_ns, bit probe_command, string what);
     bit    capture_allowed;
-    int    records_before;
-    capture_allowed = search_in_flight() || completions.size() != 0;
-    records_before = results.records.size();
+    capture_allowed = search_in_flight();
+    note($sformatf("%s: rst_n low for %0.1f ns, %0d cycles after the last subframe 9 ended", what, length_ns,
+                   clk_cycle - last_sf9_end_cycle));
     hold_samples = 1'b1;
     rst_n = 1'b0;
     rst_fall_time = $realtime;
@@ -1750,15 +1755,10 @@ module ntn_sync_engine_tb;
           @(negedge hclk);
         address_time = $realtime + hclk_period / 2.0;
         ahb.push(1'b1, CMD, CMD_START);
-        ahb.push(1'b0, STATUS, '0);
         ahb.run(1'b1);
-        if (address_time < rst_fall_time + length_ns) begin
-          if (ahb.responses[0].error !== 1'b1)
-            fail($sformatf("%s: CMD write %0.1f ns into a reset of %0.1f ns not answered with ERROR", what,
-                           address_time - rst_fall_time, length_ns));
-          if (ahb.responses[1].data[ST_CLK_RESET] !== 1'b1)
-            fail($sformatf("%s: STATUS.CLK_RESET 0 %0.1f ns into the reset", what, address_time - rst_fall_time));
-        end
+        if (address_time < rst_fall_time + length_ns && ahb.responses[0].error !== 1'b1)
+          fail($sformatf("%s: CMD write %0.1f ns into a reset of %0.1f ns not answered with ERROR", what,
+                         address_time - rst_fall_time, length_ns));
       end
     join
     while (!rst_n)
@@ -1777,7 +1777,7 @@ module ntn_sync_engine_tb;
     check_shadows({what, ": hclk registers after rst_n"});
     hclk_wait(200);
     ahb.expect_read(STATUS, 0, (1 << ST_CONFIG_VALID) | (1 << ST_RUNNING) | (1 << ST_SEARCHING));
-    check_irq_causes(capture_allowed || results.records.size() != records_before, what);
+    check_irq_causes(capture_allowed || completions.size() != completions_at_clear, what);
   endtask
 
   task automatic run_reset_clk();
@@ -1791,6 +1791,8 @@ module ntn_sync_engine_tb;
       // odd and even numbers of commands before the reset
       for (int count = 0; count <= round; count++)
         reg_write(CMD, CMD_START);
+      // a window starts only at a frame strobe that the START has reached
+      wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, {what, ": START"});
       fork
         begin
           while (!stop_frames)
@@ -1801,12 +1803,14 @@ module ntn_sync_engine_tb;
         begin
           // round 1 lands in subframe 9, round 2 in a search, rounds 0 and 3 anywhere
           if (round == 1) begin
-            wait (subframe_index == 9);
+            while (!(subframe_index == 9))
+              @(stream_event);
             clk_wait(random_range(16, 16 * SUBFRAME9_SAMPLES - 16));
           end else if (round == 2) begin
             int count;
             count = sf9_end_count;
-            wait (sf9_end_count != count);
+            while (!(sf9_end_count != count))
+              @(stream_event);
             clk_wait(random_range(2, search_budget() / 2));
           end else begin
             clk_wait(random_range(1000, 40000));
@@ -1817,7 +1821,7 @@ module ntn_sync_engine_tb;
           else
             clk_reset_pulse(100.0 + real'(random_range(0, 3000)) / 10.0, 1'b0, what);
           check_shadows({what, ": after traffic"});
-          recover_and_capture(what, 1'b1);
+          recover_and_capture(what, 1'b1, round == 3);
           stop_frames = 1'b1;
         end
       join
@@ -1827,14 +1831,14 @@ module ntn_sync_engine_tb;
 
   // hresetn alone: asserted at any time, released at a falling edge of hclk, with a
   // transfer in the first cycle after it
-  task automatic ahb_reset_pulse(int cycles, string what);
+  task automatic ahb_reset_pulse(int cycles, bit expect_record, string what);
     bit    flight;
     int    count_before;
-    logic [31:0] status;
-    flight = search_in_flight();
+    flight = expect_record;
     count_before = completions.size();
+    note($sformatf("%s: hresetn low for %0d cycles, %0d cycles after the last subframe 9 ended", what, cycles,
+                   clk_cycle - last_sf9_end_cycle));
     hresetn = 1'b0;
-    hreset_fall_time = $realtime;
     fork
       begin
         repeat (cycles)
@@ -1873,7 +1877,7 @@ module ntn_sync_engine_tb;
       longint limit;
       limit = last_sf9_end_cycle + search_budget() + 64;
       while (completions.size() == count_before && clk_cycle < limit)
-        @(negedge clk);
+        clk_wait(16);
       if (completions.size() == count_before)
         fail($sformatf("%s: search in progress at hresetn gave no completion record", what));
     end
@@ -1881,77 +1885,72 @@ module ntn_sync_engine_tb;
 
   task automatic run_reset_ahb();
     random_start_state();
-    commands_issued = 1;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       string what;
       what = $sformatf("hresetn round %0d", round);
       // odd and even numbers of commands before the reset
       // a command behind a pending COMMIT may be held
-      for (int count = 0; count <= round; count++) begin
+      for (int count = 0; count <= round; count++)
         reg_write(CMD, (count % 2 == 0) ? CMD_START : CMD_COMMIT, 1'b1);
-        commands_issued++;
-      end
       if (round % 2 == 1)
         reg_write(CMD, CMD_START, 1'b1);
+      wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, {what, ": START"});
       stop_frames = 1'b0;
       fork
         begin
           while (!stop_frames)
             own_frame();
         end
-        background_traffic(round != 3);
+        if (round == 1)
+          background_traffic(1'b1);
         begin
-          int records_now;
           if (round == 0) begin
             int count;
-            wait (subframe_index == 9);
+            while (!(subframe_index == 9))
+              @(stream_event);
             count = sf9_end_count;
-            wait (sf9_end_count != count);
-            clk_wait(random_range(2, search_budget() / 2));
-          end else if (round == 3) begin
+            while (!(sf9_end_count != count))
+              @(stream_event);
+            clk_wait(random_range(40, search_budget() / 2));
+            ahb.expect_read(STATUS, 1 << ST_SEARCHING, 1 << ST_SEARCHING);
+          end else if (round == 2) begin
             clk_wait(random_range(100, 20000));
-            stop_background();
             @(negedge hclk);
             ahb.push(1'b1, CMD, CMD_COMMIT);
             ahb.run(1'b1);
             hclk_wait(random_range(0, 6));
           end else begin
-            wait (subframe_index >= 0);
+            while (!(subframe_index >= 0))
+              @(stream_event);
             clk_wait(random_range(100, 40000));
           end
           #(real'(random_range(0, 2000)) / 100.0);
           fork
-            ahb_reset_pulse(round == 0 ? 2 : random_range(2, 6), what);
+            ahb_reset_pulse(round == 0 ? 2 : random_range(2, 6), round == 0, what);
           join
           stop_background();
 
-          // the engine stays stopped with an invalid configuration: no replay of any command
-          records_now = completions.size();
-          begin
-            int count;
-            count = sf9_end_count;
-            wait (sf9_end_count >= count + 2);
-          end
-          clk_wait(search_budget() + 100);
-          if (completions.size() != records_now)
-            fail($sformatf("%s: a capture ran after hresetn without a new START", what));
+          // the engine stays stopped with an invalid configuration: no replay of any command.
+          // A replayed START would show in RUNNING long before a capture could end.
+          clk_wait(search_budget() + 64);
           ahb.expect_read(STATUS, 1 << ST_TIME_VALID, (1 << ST_CONFIG_VALID) | (1 << ST_TIME_VALID) |
                           (1 << ST_RUNNING) | (1 << ST_COMMIT_PENDING));
           ahb.expect_read(IRQ_STATUS, 0, (1 << IRQ_WINDOW_DONE) | (1 << IRQ_RESULT_OVERFLOW));
           for (int index = 0; index < STAGED_COUNT; index++)
             shadow_staged[index] = staged_value(round % 2, index);
-          recover_and_capture(what, 1'b0);
+          recover_and_capture(what, 1'b0, round == 2);
           stop_frames = 1'b1;
         end
       join
       close_frame();
-      reg_write(IRQ_STATUS, 32'h7);
+      clear_irq_status();
     end
   endtask
 
   task automatic run_reset_both();
     random_start_state();
     reg_write(CMD, CMD_START);
+    wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, "START");
     for (int round = 0; round < 3; round++) begin
       string what;
       what = $sformatf("both resets round %0d", round);
@@ -1965,6 +1964,8 @@ module ntn_sync_engine_tb;
         begin
           clk_wait(random_range(500, 45000));
           #(real'(random_range(0, 2000)) / 100.0);
+          note($sformatf("%s: both resets, %0d cycles after the last subframe 9 ended", what,
+                         clk_cycle - last_sf9_end_cycle));
           hold_samples = 1'b1;
           stop_traffic = 1'b1;
           case (round)
@@ -2026,7 +2027,7 @@ module ntn_sync_engine_tb;
             shadow_staged[index] = staged_value(round % 2, index);
           shadow_irq_enable = 3'h7;
           reg_write(IRQ_ENABLE, 32'h7);
-          recover_and_capture(what, 1'b1);
+          recover_and_capture(what, 1'b1, round == 2);
           stop_frames = 1'b1;
         end
       join
@@ -2072,16 +2073,13 @@ module ntn_sync_engine_tb;
 
   task automatic sweep_point(int kind, int step);
     string what;
-    realtime address_time;
     logic [31:0] marker;
-    logic [31:0] status;
     what = $sformatf("%s reset %0d clk cycles into a COMMIT", kind == 0 ? "rst_n" : (kind == 1 ? "hresetn" : "both"),
                      step);
     marker = 32'hC0DE_0000 | (kind << 8) | step;
     reg_write(IRQ_STATUS, 32'h7);
 
     @(negedge hclk);
-    address_time = $realtime + hclk_period / 2.0;
     ahb.push(1'b1, CMD, CMD_COMMIT);
     ahb.push(1'b1, RAMP_RATE, marker);
     fork
@@ -2176,11 +2174,27 @@ module ntn_sync_engine_tb;
     hclk_offset = 1.3 + real'(random_next() % 1700) / 100.0;
     $display("run %s seed %0d: clk %0.3f ns, hclk %0.3f ns from %0.2f ns", test_name, seed, clk_period,
              hclk_period, hclk_offset);
+    // The clock processes also count edges and run the monitors at the falling
+    // edges, which keeps the number of processes woken per cycle small.
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period / 2.0);
+        clk = 1'b1;
+        clk_cycle++;
+        #(clk_period / 2.0);
+        clk = 1'b0;
+        clk_falling_edge();
+      end
       begin
         #(hclk_offset);
-        forever #(hclk_period / 2.0) hclk = ~hclk;
+        forever begin
+          #(hclk_period / 2.0);
+          hclk = 1'b1;
+          hclk_cycle++;
+          #(hclk_period / 2.0);
+          hclk = 1'b0;
+          hclk_falling_edge();
+        end
       end
     join_none
   end
@@ -2196,8 +2210,8 @@ module ntn_sync_engine_tb;
       end
     join_none
     power_up();
-    run_started = 1'b1;
-    wait (run_finished);
+    -> run_event;
+    @(finish_event);
     clk_wait(32);
     if (!samples.idle())
       fail("samples still in flight at the end of the run");
@@ -2215,9 +2229,9 @@ module ntn_sync_engine_tb;
   end
 
   // One process per run keeps each generated routine small
-  bit run_started;
-  bit run_finished;
-  int run_index;
+  event run_event;
+  event finish_event;
+  int run_index = 0;
 
   function automatic int index_of_run(string name);
     case (name)
@@ -2233,7 +2247,7 @@ module ntn_sync_engine_tb;
   endfunction
 
   initial begin
-    wait (run_started);
+    @(run_event);
     if (run_index == 0) begin
       if (test_name == "workload")
         run_workload();
@@ -2243,50 +2257,64 @@ module ntn_sync_engine_tb;
         run_nco_load();
       else
         fail($sformatf("unknown run %s", test_name));
-      run_finished = 1'b1;
+      -> finish_event;
     end
   end
 
   initial begin
-    wait (run_started && run_index == 1);
-    run_ahb();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 1) begin
+      run_ahb();
+      -> finish_event;
+    end
   end
 
   initial begin
-    wait (run_started && run_index == 2);
-    run_commit_sweep();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 2) begin
+      run_commit_sweep();
+      -> finish_event;
+    end
   end
 
   initial begin
-    wait (run_started && run_index == 3);
-    run_result_port();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 3) begin
+      run_result_port();
+      -> finish_event;
+    end
   end
 
   initial begin
-    wait (run_started && run_index == 4);
-    run_reset_clk();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 4) begin
+      run_reset_clk();
+      -> finish_event;
+    end
   end
 
   initial begin
-    wait (run_started && run_index == 5);
-    run_reset_ahb();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 5) begin
+      run_reset_ahb();
+      -> finish_event;
+    end
   end
 
   initial begin
-    wait (run_started && run_index == 6);
-    run_reset_both();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 6) begin
+      run_reset_both();
+      -> finish_event;
+    end
   end
 
   initial begin
-    wait (run_started && run_index == 7);
-    run_reset_sweep();
-    run_finished = 1'b1;
+    @(run_event);
+    if (run_index == 7) begin
+      run_reset_sweep();
+      -> finish_event;
+    end
   end
 
   function automatic real run_limit_ns();

@@ -3,7 +3,6 @@
 // ---------------------------------------------------------------------------
 
 module result_consumer (
-  input  logic        clk,
   input  logic        rst_n,
   input  logic        result_valid,
   input  logic [31:0] result_data,
@@ -17,26 +16,25 @@ module result_consumer (
 
   ready_mode_t mode = READY_ALWAYS;
   int unsigned stall_seed = 1;
-  int          accept_pulses;
+  int          accept_pulses = 0;
 
   record_t records[$];
-  int      words_accepted;
-  int      stalled_cycles;
-  int      longest_stall;
+  int      words_accepted = 0;
+  int      stalled_cycles = 0;
 
   // Cycle at which the word now on the port was first presented
-  longint  presented_cycle;
+  longint  presented_cycle = 0;
 
-  logic        previous_valid;
-  logic        previous_ready;
-  logic [31:0] previous_data;
-  logic        reset_seen;
-  logic        have_word0;
-  logic [31:0] word0;
-  longint      word0_presented;
-  logic        word0_after_idle;
-  logic        presented_after_idle;
-  int          stall_run;
+  logic        previous_valid = '0;
+  logic        previous_ready = '0;
+  logic [31:0] previous_data = '0;
+  logic        reset_seen = '0;
+  logic        have_word0 = '0;
+  logic [31:0] word0 = '0;
+  longint      word0_presented = 0;
+  logic        word0_after_idle = '0;
+  logic        presented_after_idle = '0;
+  int          stall_run = 0;
 
   initial begin
     result_ready = 1'b1;
@@ -80,7 +78,8 @@ module result_consumer (
     have_word0 = 1'b0;
   end
 
-  always @(negedge clk) begin
+  // Called by the top at every falling edge of clk
+  function automatic void tick();
     logic ready_now;
 
     if (!rst_n) begin
@@ -125,9 +124,9 @@ module result_consumer (
       previous_data = result_data;
       reset_seen = 1'b0;
     end
-  end
+  endfunction
 
-  task automatic accept_word(logic [31:0] data, longint presented, logic after_idle, longint accepted);
+  function automatic void accept_word(logic [31:0] data, longint presented, logic after_idle, longint accepted);
     record_t item;
     if (have_word0) begin
       item.kind = word0[31:28];
@@ -154,12 +153,12 @@ module result_consumer (
     end else begin
       fail($sformatf("result word 0x%08h starts no known record", data));
     end
-  endtask
+  endfunction
 
   // Accept exactly one word while held low
-  task automatic accept_one();
+  function automatic void accept_one();
     accept_pulses = 1;
-  endtask
+  endfunction
 
   function automatic void clear();
     records.delete();

@@ -3,7 +3,6 @@
 // ---------------------------------------------------------------------------
 
 module sample_port (
-  input  logic        clk,
   input  logic        rst_n,
   output logic [11:0] sample_in_i,
   output logic [11:0] sample_in_q,
@@ -33,35 +32,35 @@ module sample_port (
 
   pending_t pending[$];
 
-  // Rising edges of clk since rst_n last rose, 0 while low
-  int      edges_since_release;
+  // clk count at the last rise of rst_n
+  longint  release_cycle = 0;
   longint  last_accept_cycle = -1000;
-  longint  sent_count;
-  longint  received_count;
-  longint  mismatch_count;
+  longint  sent_count = 0;
+  longint  received_count = 0;
+  longint  mismatch_count = 0;
   int      latency_min = 1000;
   int      latency_max = -1;
 
   // While set, outputs are checked against the zero-phase rotation
-  bit          zero_phase;
+  bit          zero_phase = 1'b0;
   logic [23:0] zero_phase_table[logic [23:0]];
 
-  logic [11:0] last_out_i;
-  logic [11:0] last_out_q;
+  logic [11:0] last_out_i = '0;
+  logic [11:0] last_out_q = '0;
 
   initial begin
     sample_in_i = '0;
     sample_in_q = '0;
     sample_in_valid = 1'b0;
-    edges_since_release = 0;
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      edges_since_release <= 0;
-    else if (edges_since_release < 1000000)
-      edges_since_release <= edges_since_release + 1;
-  end
+  always @(posedge rst_n)
+    release_cycle = clk_cycle;
+
+  // Rising edges of clk since rst_n rose, 0 while it is low
+  function automatic longint edges_since_release();
+    return rst_n ? clk_cycle - release_cycle : 0;
+  endfunction
 
   // Samples in flight are lost when rst_n falls
   always @(negedge rst_n) begin
@@ -72,7 +71,7 @@ module sample_port (
   function automatic void drive_now(logic [11:0] in_i, logic [11:0] in_q, logic checked = 1'b0,
                                     logic [11:0] expected_i = '0, logic [11:0] expected_q = '0);
     pending_t item;
-    if (!rst_n || edges_since_release + 1 < FIRST_ACCEPT)
+    if (!rst_n || edges_since_release() + 1 < FIRST_ACCEPT)
       fail("bench drove a sample that the engine may refuse");
     if (clk_cycle + 1 - last_accept_cycle < MIN_SPACING)
       fail("bench drove samples closer than 16 cycles");
@@ -95,34 +94,12 @@ module sample_port (
     sample_in_valid = 1'b0;
   endfunction
 
-  // Drive one sample taken at rising edge accept_cycle
-  task automatic send_at(longint accept_cycle, logic [11:0] in_i, logic [11:0] in_q, logic checked = 1'b0,
-                         logic [11:0] expected_i = '0, logic [11:0] expected_q = '0);
-    do
-      @(negedge clk);
-    while (clk_cycle + 1 < accept_cycle);
-    if (clk_cycle + 1 > accept_cycle)
-      fail($sformatf("bench late for a sample at clk %0d", accept_cycle));
-    drive_now(in_i, in_q, checked, expected_i, expected_q);
-    @(negedge clk);
-    idle_now();
-  endtask
-
-  // Next sample at the given spacing from the last one
-  task automatic send(int spacing, logic [11:0] in_i, logic [11:0] in_q, logic checked = 1'b0,
-                      logic [11:0] expected_i = '0, logic [11:0] expected_q = '0);
-    longint accept_cycle;
-    accept_cycle = last_accept_cycle + spacing;
-    if (accept_cycle < clk_cycle + 2)
-      accept_cycle = clk_cycle + 2;
-    send_at(accept_cycle, in_i, in_q, checked, expected_i, expected_q);
-  endtask
-
   function automatic bit idle();
     return pending.size() == 0;
   endfunction
 
-  always @(negedge clk) begin
+  // Output checks, called by the top at every falling edge of clk
+  function automatic void monitor();
     pending_t item;
     int latency;
     if (!rst_n) begin
@@ -168,10 +145,10 @@ module sample_port (
       last_out_i = sample_out_i;
       last_out_q = sample_out_q;
     end
-  end
+  endfunction
 
   // NCO at zero: the output is the input scaled by the table's unit amplitude
-  task automatic check_zero_phase(logic [11:0] in_i, logic [11:0] in_q);
+  function automatic void check_zero_phase(logic [11:0] in_i, logic [11:0] in_q);
     int error_i;
     int error_q;
     error_i = int'($signed(sample_out_i)) - int'($signed(in_i));
@@ -186,6 +163,6 @@ module sample_port (
     end else begin
       zero_phase_table[{in_i, in_q}] = {sample_out_i, sample_out_q};
     end
-  endtask
+  endfunction
 
 endmodule

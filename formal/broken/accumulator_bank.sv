@@ -190,15 +190,22 @@ module accumulator_bank (
     // -----------------------------------------------------------------------
     // Schedule checks
     // -----------------------------------------------------------------------
-    logic in_reset;
+    logic [1:0] edges_since_reset;
 
-    assign in_reset = !rst_n;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edges_since_reset <= '0;
+        end else if (edges_since_reset != 2'd3) begin
+            edges_since_reset <= edges_since_reset + 2'd1;
+        end
+    end
 
     // The read edge of an update is the edge that samples update_valid, and
     // its write follows three edges later, inside the five-cycle bound.
-    // Checks skip the three edges after a reset, whose history is cleared.
+    // The clock is gated, so a reset can fall between two edges that the
+    // bank sees: the checks wait for three edges after each reset.
     always @(posedge clk) begin
-        if (!in_reset && !$past(in_reset, 1) && !$past(in_reset, 2) && !$past(in_reset, 3)) begin
+        if (rst_n && edges_since_reset == 2'd3) begin
             if ($past(update_valid, 3)) begin
                 update_written : assert (write_valid && (write_address == $past(update_address, 3)));
             end
