@@ -35,9 +35,9 @@ fixes and the checks that cover them are given in the table below.
      - high
      - Rotation by (+j)^(kn), Hadamard index n mod 128 and Zadoff-Chu index
        n mod 131 (Spec 3.1).
-     - testbench run ``test=nsss`` (frames 0, 2, 4 and 6 from the model's
+     - testbench run ``test=cases`` (frames 0, 2, 4 and 6 from the model's
        generator, full peak at the true cell and offset),
-       ``model/tests/test_search.py``
+       ``model/tests/test_model.py``, ``model/tests/test_search.py``
    * - R2
      - The extractor used integer DFT bins, while NB-IoT subcarriers sit at
        (k + 1/2) x 15 kHz. Each RE mixed its neighbours and the normalized
@@ -46,8 +46,9 @@ fixes and the checks that cover them are given in the table below.
      - medium
      - Bin twiddles e^(-j 2 pi (2k - 11) t / 256), with t counted from the
        first sample after each cyclic prefix.
-     - ``model/tests/test_extractor.py`` (NSSS through the OFDM modulator,
-       normalized correlation at least 0.95), testbench run ``test=nsss``
+     - ``model/tests/test_frontend.py`` and ``model/tests/test_model.py``
+       (NSSS through the OFDM modulator, normalized correlation at least
+       0.95), testbench runs ``test=workload`` and ``test=cases``
    * - R3
      - The search time could not be seen at the ports. Captures 0 to 6
        change no output, the window's interrupt and peak include the
@@ -69,7 +70,7 @@ fixes and the checks that cover them are given in the table below.
        sweep reads words 0 to 503 only, and the schedule is budgeted for
        101 passes (Spec 3.2).
      - ``model/tests/test_search.py`` at LANES 4 to 8 (pass count, idle
-       lanes, cycle bound), testbench run ``test=nsss`` with cell 0 as the
+       lanes, cycle bound), testbench run ``test=cases`` with cell 0 as the
        true cell
    * - R5
      - A reset of one domain alone clears its toggles. The other side sees a
@@ -82,8 +83,8 @@ fixes and the checks that cover them are given in the table below.
        every crossing are cleared. A ``clk`` reset alone invalidates the
        configuration until the next COMMIT, and commands get ERROR while the
        ``clk`` domain is in reset (Interface 4.2, 5.2).
-     - testbench runs ``test=reset_clk``, ``test=reset_hclk`` and
-       ``test=reset_both`` (mid-traffic, after odd and even command counts,
+     - testbench runs ``test=reset_clk``, ``test=reset_ahb``,
+       ``test=reset_both`` and ``test=reset_sweep`` (mid-traffic, after odd and even command counts,
        at minimum length, access in the first cycle after)
    * - R6
      - With ``hresetn`` passed through an internal two-stage synchronizer,
@@ -93,8 +94,8 @@ fixes and the checks that cover them are given in the table below.
      - ``hresetn`` is used as AMBA defines it, released synchronously by the
        fabric and timed by recovery and removal, with no synchronizer on the
        ``hclk`` side.
-     - testbench run ``test=reset_hclk`` (write and read in the first
-       ``hclk`` cycle after release)
+     - testbench run ``test=reset_ahb`` (transfer in the first ``hclk``
+       cycle after release)
    * - R7
      - The configuration crossed word by word. The predictor could start
        between the position and velocity words of a new ephemeris (about
@@ -104,8 +105,9 @@ fixes and the checks that cover them are given in the table below.
      - Staged registers and COMMIT. The ``clk`` side copies the whole set in
        one cycle between predictor runs, and staged writes wait until the
        copy is acknowledged (Interface 4.2).
-     - testbench run ``test=commit`` (COMMIT at each cycle offset across a
-       predictor run, words equal to the model's for the old or the new set)
+     - testbench run ``test=commit_sweep`` (COMMIT at every cycle near the
+       start and end of a predictor run and at points between, words equal
+       to those of the old or the new set)
    * - R8
      - The locked setting of 64,000 cells, with the size check's ratio of
        1.5, lets synthesis reach 96,000 cells without failing.
@@ -125,8 +127,8 @@ fixes and the checks that cover them are given in the table below.
        65% at placement. The lanes are split between the centre and the
        north-east, and the east pair sits flush with the east edge of each
        revision (Spec 9.3).
-     - ``runs/place_1.rst`` (density map, utilization per region), layout
-       picture in the README
+     - ``runs/place_1.rst`` (utilization, layout picture); a density map
+       per region is not yet reported
    * - R10
      - Six banks and three 100 um channels took 1,448 of about 1,492 um of
        core height. A 100 um channel with 40 um halos kept 20 um of rows for
@@ -135,8 +137,8 @@ fixes and the checks that cover them are given in the table below.
      - Channels of at least 120 um, halos of at least 20 um and soft
        blockages at the channel mouths. H is checked against the bank stack
        (Spec 9.4).
-     - floorplan run at the sized outline, ``runs/floorplan_1.rst`` (no
-       global-route overflow, channel densities)
+     - ``runs/place_1.rst`` (channel sizes at the sized outline); the
+       global-route overflow goes in the routing run record, not yet run
    * - R11
      - The unit estimates were low. The kit has no full-adder cell, so a
        16x8 complex multiply takes about 2,000 to 2,300 cells, a lane about
@@ -156,8 +158,8 @@ fixes and the checks that cover them are given in the table below.
      - The SRAM clock pins lead their pipeline registers by 0.5 to 0.7 ns,
        which also lengthens the read path, and the inputs keep over 6 ns of
        setup budget (Spec 8.3).
-     - ``runs/cts_1.rst`` (timing at slow and fast on every SRAM pin after
-       clock tree synthesis, hold cell count)
+     - the clock-tree run record (timing at slow and fast on every SRAM pin,
+       hold cell count), not yet run
    * - R13
      - The strip of revision B removes 8.5% of the free area and gives 53.6%
        utilization, not the quoted 11% and 55%. Those figures hold only at
@@ -166,7 +168,8 @@ fixes and the checks that cover them are given in the table below.
      - The utilization of revision B is derived, reported and held at or
        below 55%, and the specification states the difference and its
        cause (Spec 9.2).
-     - ``scripts/utilization.py`` in ``make signoff``, on both revisions
+     - ``scripts/check_floorplan.tcl`` (utilization of the placed database)
+       on both revisions
    * - S1
      - A ``clk`` reset alone while an AHB staged write is held for a COMMIT
        acknowledge. An asynchronous clear of the ``hclk`` side raises
@@ -178,8 +181,9 @@ fixes and the checks that cover them are given in the table below.
        synchronizer of ``rst_n``. Incoming toggles pass more stages than
        that synchronizer and are masked while it shows reset. ``rst_n`` is
        at least 100 ns long (Interface 5.1).
-     - testbench run ``test=reset_clk`` (100 ns pulse at each ``hclk``
-       phase during a held write)
+     - testbench runs ``test=reset_clk`` (100 ns pulse during a held
+       write) and ``test=reset_sweep`` (reset in every cycle of a COMMIT
+       handshake)
    * - S2
      - An ``hresetn`` reset alone during a COMMIT. The staged registers
        clear while the ``clk`` side copies them, so the configuration takes
@@ -188,8 +192,8 @@ fixes and the checks that cover them are given in the table below.
      - Fixed. ``hresetn``, synchronized into ``clk``, clears the ``clk``
        side of every crossing and marks the configuration invalid until the
        next COMMIT (Interface 5.3).
-     - testbench run ``test=reset_hclk`` (``hresetn`` at each ``clk``
-       offset around the copy)
+     - testbench runs ``test=reset_ahb`` and ``test=reset_sweep``
+       (``hresetn`` in every cycle of a COMMIT handshake)
    * - S3
      - A second COMMIT before the first is acknowledged. It returns the
        request toggle to the acknowledge's value, staged writes pass, and
@@ -197,8 +201,8 @@ fixes and the checks that cover them are given in the table below.
      - high
      - Fixed. A COMMIT while one is pending is held with wait states until
        the acknowledge arrives (Interface 4.2).
-     - testbench run ``test=commit`` (back-to-back COMMITs during a
-       predictor run)
+     - testbench runs ``test=ahb`` (held COMMIT) and ``test=commit_sweep``
+       (COMMITs across a predictor run)
    * - S4
      - The predictor after a ``clk`` reset and a new COMMIT, but before the
        next GNSS epoch. It propagates to a time based on tag 0, the NCO
@@ -207,7 +211,8 @@ fixes and the checks that cover them are given in the table below.
      - Fixed. TIME_VALID is set by the first epoch strobe after a ``clk``
        reset, and predictions and windows run only while it and
        CONFIG_VALID are both 1 (Interface 3.1, 3.3, 4.3).
-     - testbench run ``test=gnss_time``
+     - testbench run ``test=nco_load`` (no prediction, search or record
+       before the first epoch strobe)
    * - S5
      - Bank placement in revision B. With 40 um between back-to-back banks
        six banks do not fit the west column, and the four-bank fallback
@@ -217,7 +222,8 @@ fixes and the checks that cover them are given in the table below.
      - Handled. Six banks stay in the west column with about 10 um between
        back-to-back banks, a stack of 1,528 um against H = 1,546 um, which
        is the same in both outlines (Spec 9.4).
-     - floorplan run in both revisions, ``runs/floorplan_1.rst``
+     - ``make floorplan`` in both revisions (macro report in
+       ``runs/place_1.rst``)
    * - S6
      - The result port still blocked when the next record arrives. With no
        queue depth or overflow rule, the sequencer could stall and miss
@@ -227,4 +233,4 @@ fixes and the checks that cover them are given in the table below.
      - Fixed. A 4-word queue, and the search never waits for the port. A
        record that does not fit is dropped whole and a sticky overflow bit
        is set (Interface 2.5).
-     - testbench run ``test=result_stall`` (stall longer than a window)
+     - testbench run ``test=result_port`` (stall longer than a window)

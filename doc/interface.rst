@@ -1,6 +1,6 @@
-==================================
+====================================
 ntn_sync_engine: Ports and Registers
-==================================
+====================================
 
 1 Overview
 ==========

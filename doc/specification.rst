@@ -115,7 +115,9 @@ comes nearest to 32,000. The lane is the unit to make small, by its
 Zadoff-Chu phase precision and by a three-multiplier complex product. Each
 such choice is judged by the detection margin in the reference model and
 removes no function. If four lanes still miss the size, the planned size is
-corrected.
+corrected. The trial synthesis (run record ``runs/synth_1.rst``) gave
+61,862 cells at four lanes and 71,453 placed cells, so LANES = 4 and the
+planned size is corrected to about 62,000 synthesized cells.
 
 3 Search schedule
 =================
@@ -661,37 +663,36 @@ Model".
 
 The specification and a bit-exact Python model (``model/ntnmodel``) come
 before the RTL. The model's NSSS generator follows the sequence and OFDM
-definitions of 3GPP TS 36.211, sections 10.2.7.2 and 10.2.7.1. A sign or
+definitions of 3GPP TS 36.211, sections 10.2.7.2 and 10.2.8. A sign or
 bin error common to the model and the RTL therefore still fails. The
 self-checking top-level testbench in ``tb/`` is written from the
 specification by an engineer other than the RTL's author. Its runs are listed
 in the table below.
 
-======================  ======================================================
+======================  ========================================================
 Run                     What it shows
-======================  ======================================================
-``test=workload``       sustained windows, search cycles counted at the ports
-                        and checked against SEARCH_CYCLES, LANES from INFO,
-                        sample latency, activity for power
-``test=nsss``           generated NSSS for frames 0, 2, 4 and 6 at each
-                        offset, true cell and offset found, cell 0 as the true
-                        cell
-``test=reset_clk``      ``rst_n`` alone at 100 ns in mid-traffic and in each
-                        cycle of a crossing, access in the first cycle after
-                        it
-``test=reset_hclk``     ``hresetn`` alone at 2 cycles in mid-traffic and
-                        during a COMMIT copy, access in the first cycle after
-                        release
-``test=reset_both``     both resets together at their minimum lengths from a
-                        random start state
-``test=commit``         COMMIT at each cycle offset across a predictor run,
-                        and back-to-back COMMITs
-``test=gnss_time``      subframes 9 before the first epoch strobe after a
-                        ``clk`` reset, with no prediction and no window
-``test=result_stall``   ``result_ready`` low for longer than a window, whole
-                        records dropped, overflow bit sticky
-``test=registers``      register map, access errors, W1C and interrupt
-======================  ======================================================
+======================  ========================================================
+``test=workload``       a whole window from the model's case: rotated samples,
+                        predictions, completion and peak records, search cycles
+                        counted at the ports against SEARCH_CYCLES, LANES from
+                        INFO, sample latency, activity for power
+``test=cases``          NSSS in frames 0, 2, 4 and 6 at the true offset, and
+                        cell 0 as the true cell, with short result stalls
+``test=nco_load``       samples 64 cycles apart, NCO loads, no prediction or
+                        window before the first epoch strobe
+``test=ahb``            register map, access errors, W1C, held writes and held
+                        COMMIT, commands while the ``clk`` domain is in reset
+``test=commit_sweep``   COMMIT at every cycle near the start and end of a
+                        predictor run and at points between
+``test=result_port``    ``result_ready`` low for longer than a window, whole
+                        records dropped, overflow bit sticky, STOP in a search
+``test=reset_clk``      ``rst_n`` alone at 100 ns and at random moments in mid-
+                        traffic, first sample on the fourth edge after it
+``test=reset_ahb``      ``hresetn`` alone for 2 to 6 cycles at random moments,
+                        transfer in the first cycle after release
+``test=reset_both``     both resets together and overlapping from a random state
+``test=reset_sweep``    each reset started in every cycle of a COMMIT handshake
+======================  ========================================================
 
 The workload run prints ``FIGURE search_cycles N``, ``FIGURE lanes N`` and
 ``FIGURE sample_latency_cycles N``. The limits hold their product
@@ -716,5 +717,4 @@ what the command does not: the utilization of both revisions, the revision B
 pin comparison, the scan shift through every chain, a four-state reset
 simulation in Icarus, the absence of TopMetal2, flat timing, and the placed
 design's floorplan and scan targets. The records in ``runs/`` cover each run
-that decided something. None of these runs had been made when this
-specification was written.
+that decided something.

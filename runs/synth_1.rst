@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run synth_1: trial synthesis and LANES
-=====================================
+======================================
 
 1 Purpose
 =========
