@@ -8,6 +8,7 @@
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/sine_cosine_table.sv",
+    "rtl/complex_multiplier.sv",
     "rtl/precomp_rotator.sv",
     "rtl/subcarrier_extractor.sv",
     "rtl/re_buffer.sv",

@@ -16,7 +16,7 @@ mkdir -p "$BUILD"
 # Vectors must match the model
 python3 "$ROOT/tests/units/gen_frontend_vectors.py" --check || exit 1
 
-FRONTEND="$ROOT/rtl/precomp_rotator.sv $ROOT/rtl/subcarrier_extractor.sv $ROOT/rtl/re_buffer.sv \
+FRONTEND="$ROOT/rtl/complex_multiplier.sv $ROOT/rtl/precomp_rotator.sv $ROOT/rtl/subcarrier_extractor.sv $ROOT/rtl/re_buffer.sv \
  $ROOT/rtl/sine_cosine_table.sv $ROOT/rtl/sram_256x32.sv \
  $KIT/RM_IHPSG13_1P_256x32_c2_bm_bist.v $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 TABLE="$ROOT/rtl/sine_cosine_table.sv"
