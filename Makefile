@@ -78,6 +78,32 @@ $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/4_place.odb flow/report_timing.tcl con
 	@test -f $@
 
 # =============================================================================
+# Clock tree, routing and GDS
+# =============================================================================
+.PHONY: cts route final gds
+
+cts: $(LAYOUT_DIR)/5_cts.odb
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/5_cts.log
+	@test -f $@
+
+route: $(LAYOUT_DIR)/6_route.odb
+
+$(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl
+	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/6_route.log
+	@test -f $(LAYOUT_DIR)/final.odb
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
+	    2>&1 | tee $(LAYOUT_DIR)/final_gds.log
+	@test -f $@
+
+final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+
+# =============================================================================
 # Checks and picture
 # =============================================================================
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
@@ -93,6 +119,24 @@ flow-ci: place check-floorplan
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+.PHONY: scan-chains scan-sim signoff-early
+
+# Chains are stitched inside placement, after global placement
+$(LAYOUT_DIR)/4_place.odb: flow/scan_stitch.tcl
+
+scan-chains: $(LAYOUT_DIR)/4_place.odb
+	@cat $(LAYOUT_DIR)/scan_chains.rpt
+
+scan-sim: $(LAYOUT_DIR)/4_place.odb scripts/scan_shift_sim.sh tb/scan/scan_shift_tb.sv tb/scan/sg13g2_slgcp_1.v
+	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LAYOUT_DIR)
+
+signoff-early: $(LAYOUT_DIR)/4_place.odb
+	signoff run signoff/ntn_sync_engine.toml --early $(LAYOUT_DIR)/4_place.odb --out $(BUILD)/early \
+	    2>&1 | tee $(BUILD)/early.log
 
 # =============================================================================
 # Tests and continuous integration

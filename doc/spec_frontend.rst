@@ -23,6 +23,9 @@ Unit                        Function
                             complex multiplier, accumulator ring, RE writes
 ``re_buffer``               two ``sram_256x32`` memories as a ping-pong pair
                             with their capture registers
+``complex_multiplier``      12-bit sample times 12-bit table value, three
+                            register stages, used by the rotator and the
+                            extractor
 ==========================  ==================================================
 
 All arithmetic is two's complement. "Round" means round half up, that is

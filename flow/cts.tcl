@@ -16,6 +16,70 @@ set start_cells [llength [$block getInsts]]
 # =============================================================================
 # SRAM clock pins off the tree
 # =============================================================================
+# Registers that feed an SRAM or capture its output, found while the netlist
+# is still as placed
+proc pipeline_clock_pins {sram} {
+    set inputs  [get_pins -quiet "$sram/A_ADDR* $sram/A_DIN* $sram/A_BM* $sram/A_MEN $sram/A_WEN $sram/A_REN"]
+    set outputs [get_pins -quiet "$sram/A_DOUT*"]
+    if {![llength $inputs] || ![llength $outputs]} {
+        error "cts: no data pins found on $sram"
+    }
+    set registers [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat -trace_arcs timing] \
+                          [get_fanout -from $outputs -endpoints_only -only_cells -flat -trace_arcs timing]]
+    set pins {}
+    foreach register $registers {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {$clock_pin ne ""} {
+            lappend pins [get_full_name $clock_pin]
+        }
+    }
+    return $pins
+}
+
+# The fan-in search needs the timing graph, which a slack query builds
+sta::worst_slack_cmd max
+set pipelines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set pipelines [$inst getName] [pipeline_clock_pins [$inst getName]]
+    }
+}
+
+# =============================================================================
+# Bank clock gates beside their SRAMs
+# =============================================================================
+# Global placement leaves a bank's clock gate near its shared enable, up to
+# 1 mm from the bank. The gate is moved into the channel in front of the
+# SRAM clock pin, so that both the SRAM pin and its branch start short.
+set halo_clearance 25.0
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm A_CLK]
+    set driver [$pin getNet]
+    set gate ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set offset [expr {round($halo_clearance * $dbu)}]
+    set gate_y [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin]) ? $pin_y + $offset : $pin_y - $offset}]
+    $gate setLocation $pin_x $gate_y
+    puts [format "cts: %-32s moved to (%.1f %.1f)" [$gate getName] [expr {$pin_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+}
+detailed_placement
+
+# =============================================================================
+# SRAM clock pins off the tree
+# =============================================================================
 # The tree builder would balance the SRAM clock pins with the registers. They
 # are taken off here and put back on an earlier tap once the tree stands.
 set srams {}
@@ -41,6 +105,9 @@ clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} -root_bu
     -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Registers hung on upper levels of the tree can be far from their buffer
+repair_clock_nets -max_wire_length 300
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -51,8 +118,12 @@ estimate_parasitics -placement
 # register's clock-to-output, so each SRAM clock pin goes on the tap of its
 # own ungated or gated branch that leads its pipeline registers by about
 # 0.6 ns. This also adds the lead to the read path.
-set lead_target 0.6
-set wire_delay  0.15e-3
+set lead_target      0.6
+set fast_lead_target 0.25
+set wire_delay       0.15e-3
+set buffer_delay     0.1
+set near_distance    60.0
+set sram_buffers     0
 
 proc clock_arrival_ns {pin_name corner} {
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
@@ -92,21 +163,6 @@ proc net_driver {net} {
     return ""
 }
 
-proc pipeline_clock_pins {sram} {
-    set inputs  [get_pins -quiet [list $sram/A_ADDR* $sram/A_DIN* $sram/A_BM* $sram/A_MEN $sram/A_WEN $sram/A_REN]]
-    set outputs [get_pins -quiet $sram/A_DOUT*]
-    set registers [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat -trace_arcs timing] \
-                          [get_fanout -from $outputs -endpoints_only -only_cells -flat -trace_arcs timing]]
-    set pins {}
-    foreach register $registers {
-        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-        if {$clock_pin ne ""} {
-            lappend pins [get_full_name $clock_pin]
-        }
-    }
-    return $pins
-}
-
 proc mean_arrival_ns {pins corner} {
     set sum   0.0
     set count 0
@@ -121,15 +177,11 @@ proc mean_arrival_ns {pins corner} {
 }
 
 sta::worst_slack_cmd max
-set pipelines {}
-dict for {name net} $srams {
-    dict set pipelines $name [pipeline_clock_pins $name]
-}
-
 dict for {name net} $srams {
     set inst   [$block findInst $name]
     set pin    [$inst findITerm A_CLK]
-    set target [expr {[mean_arrival_ns [dict get $pipelines $name] slow] - $lead_target}]
+    set target      [expr {[mean_arrival_ns [dict get $pipelines $name] slow] - $lead_target}]
+    set fast_target [expr {[mean_arrival_ns [dict get $pipelines $name] fast] - $fast_lead_target}]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_cost 1e9
@@ -139,13 +191,19 @@ dict for {name net} $srams {
             continue
         }
         set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        set time [clock_arrival_ns $driver_name slow]
-        if {$time eq ""} {
+        set time      [clock_arrival_ns $driver_name slow]
+        set fast_time [clock_arrival_ns $driver_name fast]
+        if {$time eq "" || $fast_time eq ""} {
             continue
         }
         lassign [$driver getAvgXY] found x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($time + $wire_delay * $distance - $target)}]
+        if {$distance > $near_distance} {
+            set time      [expr {$time + $buffer_delay}]
+            set fast_time [expr {$fast_time + $buffer_delay / 2.0}]
+        }
+        set cost [expr {abs($time + $wire_delay * $distance - $target) \
+                        + abs($fast_time + $wire_delay / 2.0 * $distance - $fast_target)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $tap
@@ -156,13 +214,90 @@ dict for {name net} $srams {
     }
     $pin connect $best
     puts [format "cts: %-40s on %-28s target %.3f ns" $name [$best getName] $target]
+
+    # A far tap reaches the pin through a buffer of its own, which keeps the
+    # SRAM clock slew low
+    set driver [net_driver $best]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    puts [format "cts: %-40s tap driver %.0f um away" $name $distance]
+    if {$distance > $near_distance} {
+        incr sram_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_buffer_$sram_buffers]
+        set branch [odb::dbNet_create $block sram_clock_$sram_buffers]
+        $branch setSigType CLOCK
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $branch
+        $pin disconnect
+        $pin connect $branch
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Delay ahead of short gated branches
+# =============================================================================
+# A bank gate sits beside its SRAM, so the branch below it may be too short
+# for the lead. A buffer then goes between the gate and the rest of its
+# loads, which delays the bank's registers and not the SRAM.
+set lead_floor     0.5
+set delay_master   sg13g2_buf_4
+set delay_buffers  0
+
+proc sram_lead {name corner} {
+    global pipelines
+    return [expr {[mean_arrival_ns [dict get $pipelines $name] $corner] - [clock_arrival_ns $name/A_CLK $corner]}]
 }
 
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+for {set round 0} {$round < 2} {incr round} {
+    sta::worst_slack_cmd max
+    set changed 0
+    dict for {name net} $srams {
+        set pin [[$block findInst $name] findITerm A_CLK]
+        set tap [$pin getNet]
+        set driver [net_driver $tap]
+        if {$driver ne "" && [string match sram_clock_buffer_* [[$driver getInst] getName]]} {
+            set pin [[$driver getInst] findITerm A]
+            set tap [$pin getNet]
+            set driver [net_driver $tap]
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        if {[sram_lead $name slow] >= $lead_floor} {
+            continue
+        }
+        incr delay_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] sram_lead_buffer_$delay_buffers]
+        set branch [odb::dbNet_create $block sram_lead_$delay_buffers]
+        $branch setSigType CLOCK
+        lassign [$driver getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach load [$tap getITerms] {
+            if {[$load isInputSignal] && $load ne $pin} {
+                $load disconnect
+                $load connect $branch
+            }
+        }
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm X] connect $branch
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $sram_buffers SRAM clock buffers, $delay_buffers delay buffers ahead of gated branches"
 
 proc report_leads {} {
     global srams pipelines
+    sta::worst_slack_cmd max
     puts "cts: SRAM clock lead over its pipeline registers (ns)"
     puts [format "  %-40s %9s %9s %9s %9s" SRAM "slow" "slow min" "fast" "fast min"]
     dict for {name net} $srams {

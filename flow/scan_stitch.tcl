@@ -20,7 +20,7 @@ set sync_pattern {(synchronizer|receiver|clk_reset)\.(first_stage|second_stage|d
 # Clock domain and position of every scan flop
 # =============================================================================
 proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 10000} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -59,11 +59,16 @@ proc center {object} {
 set flops(clk)  {}
 set flops(hclk) {}
 set sync_flops  {}
+set roots       {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
     }
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots $clock_net]} {
+        dict set roots $clock_net [clock_root $clock_net]
+    }
+    set domain [dict get $roots $clock_net]
     if {$domain ni {clk hclk}} {
         error "scan_stitch: [$inst getName] is clocked from '$domain', not clk or hclk"
     }
@@ -264,18 +269,22 @@ close $report
 # =============================================================================
 # Scan enable
 # =============================================================================
-# Every scan flop and clock gate must see scan_en through port buffers only
+# Every scan flop and clock gate must see scan_en, through buffers and an
+# even number of inverters
 proc enable_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    set inverted 0
+    for {set depth 0} {$depth < 10000} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [expr {$inverted ? "" : [$bterm getName]}]
         }
         set next NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv)_} $master]} {
                     set next [[$inst findITerm A] getNet]
+                    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
                 }
             }
         }
@@ -287,17 +296,24 @@ proc enable_root {net} {
     return ""
 }
 
-set loose 0
+set loose {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master]} {
         continue
     }
     set net [[$inst findITerm SCE] getNet]
-    if {$net eq "NULL" || [enable_root $net] ne "scan_en"} {
-        incr loose
+    if {$net eq "NULL"} {
+        lappend loose [$inst getName]
+        continue
+    }
+    if {![dict exists $roots $net]} {
+        dict set roots $net [enable_root $net]
+    }
+    if {[dict get $roots $net] ne "scan_en"} {
+        lappend loose [$inst getName]
     }
 }
-if {$loose > 0} {
-    error "scan_stitch: $loose scan enables do not come from scan_en"
+if {[llength $loose] > 0} {
+    error "scan_stitch: [llength $loose] scan enables do not come from scan_en, such as [lrange $loose 0 4]"
 }

@@ -412,6 +412,109 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 note "$scan_flops scan flops, $plain_flops plain flops"
 
+# Chains, traced from each scan input through buffers
+set sync_pattern {(synchronizer|receiver|clk_reset)\.(first_stage|second_stage|delay_stage|edge_stage|data_out)$}
+
+proc scan_targets {net} {
+    set targets {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend targets [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                lappend targets $inst
+            } elseif {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $targets
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 10000 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                set pin  [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+                if {[$inst findITerm $pin] ne "NULL"} {
+                    set next [[$inst findITerm $pin] getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc is_sync {inst} {
+    global sync_pattern
+    set name [[[$inst findITerm Q] getNet] getName]
+    set data [[$inst findITerm D] getNet]
+    return [expr {[regexp $sync_pattern $name] || [string match *.first_stage [$data getName]]}]
+}
+
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        continue
+    }
+    set net     [$port getNet]
+    set order   {}
+    set domains {}
+    while {[llength $order] <= $scan_flops} {
+        set targets [scan_targets $net]
+        if {[llength $targets] != 1} {
+            miss "chain $chain forks or stops after [llength $order] flops: [llength $targets] scan loads"
+            break
+        }
+        set target [lindex $targets 0]
+        if {[string match scan_out* $target]} {
+            if {$target ne "scan_out\[$chain\]"} {
+                miss "chain $chain ends on $target"
+            }
+            break
+        }
+        lappend order $target
+        set clock_net [[$target findITerm CLK] getNet]
+        if {![info exists roots($clock_net)]} {
+            set roots($clock_net) [clock_root $clock_net]
+        }
+        dict set domains $roots($clock_net) 1
+        set net [[$target findITerm Q] getNet]
+    }
+    set expected [expr {$chain == 7 ? "hclk" : "clk"}]
+    if {[dict keys $domains] ne [list $expected]} {
+        miss "chain $chain clocked by [join [dict keys $domains] { and }], not $expected alone"
+    }
+    if {[llength $order] > 0 && ([is_sync [lindex $order 0]] || [is_sync [lindex $order end]])} {
+        miss "chain $chain ends on a synchronizer stage"
+    }
+    incr chained [llength $order]
+    lappend lengths [llength $order]
+}
+if {[llength $lengths] != 8} {
+    miss "[llength $lengths] scan chains, not 8"
+}
+if {$chained != $scan_flops} {
+    miss "$chained of $scan_flops scan flops on chains"
+}
+note "scan chain lengths [join $lengths {, }]"
+
 if {$misses > 0} {
     puts "check_floorplan: FAIL ($misses misses)"
     exit 1
