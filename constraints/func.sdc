@@ -115,7 +115,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # =============================================================================
 # Scan ports
 # =============================================================================
-# Scan inputs reach only the scan data pins, which are not selected here
-set_false_path -from [get_ports {scan_in[*]}]
+# Scan inputs reach only the unselected scan data pins, whose hold check stays
+set_false_path -setup -from [get_ports {scan_in[*]}]
 # Scan outputs are read by the tester in shift mode only
 set_false_path -to   [get_ports {scan_out[*]}]

@@ -345,8 +345,9 @@ After the reset the configuration is invalid until the next COMMIT and the
 GNSS time is invalid until the next epoch strobe. Registers of the ``hclk``
 domain, the staged registers among them, keep their values.
 
-Samples are accepted from the fourth rising edge of ``clk`` after ``rst_n``
-rises. Commands are accepted once STATUS.CLK_RESET reads 0, at most 4
+Samples at the first and second rising edges of ``clk`` after ``rst_n``
+rises are ignored, and samples from the fourth edge on are accepted. Whether
+a sample at the third edge is taken depends on the synchronizer. Commands are accepted once STATUS.CLK_RESET reads 0, at most 4
 ``hclk`` cycles after the ``clk`` domain leaves reset.
 
 5.3 Reset of the hclk domain alone

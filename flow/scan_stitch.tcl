@@ -6,7 +6,8 @@
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+# Port buffers drive the long wire between a port and its chain end
+set buffer [[ord::get_db] findMaster sg13g2_buf_4]
 
 set clk_chains   {0 1 2 3 4 5 6}
 set hclk_chains  {7}
