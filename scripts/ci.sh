@@ -51,6 +51,7 @@ step signoff_function signoff run $config --only lock,design,bench,mutants --out
 # =============================================================================
 step flow         make flow-ci BUILD="$build" THREADS="$threads"
 step signoff_early signoff run $config --early "$build/a/4_place.odb" --out "$build/signoff/ci_early"
+step scan_sim      make scan-sim BUILD="$build" THREADS="$threads"
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
