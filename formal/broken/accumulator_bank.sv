@@ -205,7 +205,7 @@ module accumulator_bank (
     // The clock is gated, so a reset can fall between two edges that the
     // bank sees: the checks wait for three edges after each reset.
     always @(posedge clk) begin
-        if (rst_n && edges_since_reset == 2'd3) begin
+        if (edges_since_reset == 2'd3) begin
             if ($past(update_valid, 3)) begin
                 update_written : assert (write_valid && (write_address == $past(update_address, 3)));
             end
