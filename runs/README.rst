@@ -15,4 +15,5 @@ Run         Commit    Stage      Setup WNS   TNS     Hold    Overflow  DRC  Area
 synth_0     (work)    synthesis  \-          \-      \-      \-        \-   80,072 cells      synth_1.rst
 synth_1     5c3d1df   synthesis  \-          \-      \-      \-        \-   935,274           synth_1.rst
 place_1     5c3d1df   placement  +0.470      0.000   -0.564  \-        \-   1,138,551         place_1.rst
+place_2     2ffddde   placement  +0.031      0.000   -0.561  \-        \-   1,140,218         place_2.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
