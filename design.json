@@ -75,7 +75,8 @@
       "+test=reset_clk +seed=1",
       "+test=reset_ahb +seed=2",
       "+test=reset_both +seed=3",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=continuous"
     ],
     "timescale": "1ns/1ps"
   },

@@ -138,6 +138,7 @@ module ntn_sync_engine_tb;
     logic [15:0] cycles;
     longint      measured;
     logic        measured_valid;
+    logic        after_idle;
     longint      seen_cycle;
   } completion_t;
 
@@ -183,6 +184,7 @@ module ntn_sync_engine_tb;
   longint      irq_high_cycles = 0;
   realtime     rst_fall_time = 0.0;
   realtime     rst_rise_time = 0.0;
+  realtime     clk_rise_time = 0.0;
   bit          hold_samples = 1'b0;
   bit          stop_frames = 1'b0;
 
@@ -501,6 +503,7 @@ module ntn_sync_engine_tb;
     entry.cycles = item.word0[15:0];
     entry.seen_cycle = item.presented_cycle;
     entry.measured_valid = 1'b0;
+    entry.after_idle = item.after_idle;
     entry.measured = 0;
     if (item.word0[24:16] != 0)
       fail($sformatf("completion record 0x%08h: bits 24:16 not 0", item.word0));
@@ -761,9 +764,14 @@ module ntn_sync_engine_tb;
   task automatic run_case(string name, bit hammer = 1'b0);
     int first_record;
     int first_completion;
+    bit continuous;
     logic [31:0] data;
     if (!cases.load(name))
       return;
+    continuous = 1'b0;
+    for (int index = 0; index < cases.register_count; index++)
+      if (cases.registers[index][43:32] == CONTROL && cases.registers[index][0])
+        continuous = 1'b1;
     reset_both_for_case();
     case_setup();
     reg_write(IRQ_ENABLE, 32'h7);
@@ -788,9 +796,22 @@ module ntn_sync_engine_tb;
       if (completions.size() - first_completion != cases.capture_count)
         fail($sformatf("case %s: %0d completion records, expected %0d", name,
                        completions.size() - first_completion, cases.capture_count));
+      // a record queued behind another was not presented at once, so it has no measurement
       for (int index = first_completion; index < completions.size(); index++)
-        if (!completions[index].measured_valid)
+        if (completions[index].after_idle && !completions[index].measured_valid)
           fail($sformatf("case %s: capture %0d search not measured", name, completions[index].capture));
+
+      // The search schedule does not depend on the data, and every capture of a case ends its
+      // subframe 9 in the same way, so every count must be the same.
+      for (int index = first_completion + 1; index < completions.size(); index++)
+        if (completions[index].cycles != completions[first_completion].cycles)
+          fail($sformatf("case %s: completion %0d (capture %0d) counts %0d search cycles, the first one %0d",
+                         name, index - first_completion, completions[index].capture, completions[index].cycles,
+                         completions[first_completion].cycles));
+      if (continuous) begin
+        reg_write(CMD, CMD_STOP);
+        wait_status(1 << ST_RUNNING, 0, 10, {"case ", name, ": STOP after the last window"});
+      end
       reg_read(IRQ_STATUS, data);
       if (data[IRQ_WINDOW_DONE] !== 1'b1)
         fail($sformatf("case %s: IRQ_STATUS 0x%0h without WINDOW_DONE after the window", name, data));
@@ -963,6 +984,61 @@ module ntn_sync_engine_tb;
     ahb.expect_read(GNSS_TAG, 24'h00_2345, 32'hFF_FFFF);
     reg_write(CMD, CMD_STOP);
     wait_status(1 << ST_RUNNING, 0, 10, "STOP");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // continuous
+  // -------------------------------------------------------------------------
+
+  // Two windows back to back. The case starts with a reset taken in the middle of
+  // a search, so that no value of that search may reach the banks afterwards.
+  task automatic run_continuous();
+    int ends_before;
+
+    write_staged_set(1);
+    commit_and_wait("continuous, search before the case");
+    epoch_at(clk_cycle + 4, 24'h00_1200);
+    wait_status(1 << ST_TIME_VALID, 1 << ST_TIME_VALID, 10, "continuous, TIME_VALID");
+    reg_write(CMD, CMD_START);
+    wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, "continuous, START");
+    reset_stream_tracking();
+    samples.zero_phase = 1'b0;
+    ends_before = sf9_end_count;
+    own_frame();
+    close_frame();
+    if (sf9_end_count != ends_before + 1)
+      fail("continuous: the capture before the case did not end");
+    clk_wait(random_range(search_budget() / 4, search_budget() / 2));
+    expect_status(1 << ST_SEARCHING, 1 << ST_SEARCHING, "continuous, search before the case");
+
+    // Stall the port from capture 4 to capture 7 of the second window, so that the
+    // four completion records fill the queue. The port is released before the peak
+    // record, which the sweep of about 16,200 cycles holds back.
+    fork
+      run_case("continuous");
+      begin
+        int stalled_before;
+        while (!(completion_count >= 12 || playback_done))
+          @(stream_event);
+        if (!playback_done) begin
+          @(negedge clk);
+          results.mode = READY_LOW;
+          stalled_before = results.stalled_cycles;
+          ends_before = sf9_end_count;
+          while (!(sf9_end_count >= ends_before + 4 || playback_done))
+            @(stream_event);
+          clk_wait(search_budget() + 100);
+          if (result_valid !== 1'b1)
+            fail("continuous: result_valid low with four completion records queued");
+          @(negedge clk);
+          results.mode = READY_ALWAYS;
+          if (results.stalled_cycles - stalled_before < search_budget())
+            fail("continuous: the stall across captures 4 to 7 held no record");
+        end
+      end
+    join
+    if (completion_count != 16)
+      fail($sformatf("continuous: %0d completion records, expected 16", completion_count));
   endtask
 
   // -------------------------------------------------------------------------
@@ -1734,8 +1810,9 @@ module ntn_sync_engine_tb;
   endtask
 
   // rst_n alone, at a chosen length, with checks up to the point where commands work again
-  task automatic clk_reset_pulse(real length_ns, bit probe_command, string what);
-    bit    capture_allowed;
+  task automatic clk_reset_pulse(real length_ns, bit probe_command, string what, bit early_sample = 1'b0);
+    bit     capture_allowed;
+    longint probe_cycle;
     capture_allowed = search_in_flight();
     note($sformatf("%s: rst_n low for %0.1f ns, %0d cycles after the last subframe 9 ended", what, length_ns,
                    clk_cycle - last_sf9_end_cycle));
@@ -1745,8 +1822,28 @@ module ntn_sync_engine_tb;
     fork
       begin
         #(length_ns);
+        // A release in the time step of a clk edge leaves it open which edge is the
+        // first, so the release is moved 0.2 ns clear of the edge.
+        if ($realtime - clk_rise_time < 0.1 || clk_rise_time + clk_period - $realtime < 0.1)
+          #0.2;
         rst_n = 1'b1;
         rst_rise_time = $realtime;
+        // the port's own edge watch may miss a rise made in this fork
+        samples.release_cycle = clk_cycle;
+
+        // a sample at the second edge after the release must be ignored
+        if (early_sample) begin
+          do
+            @(negedge clk);
+          while (samples.edges_since_release() < 1);
+          if (samples.edges_since_release() != 1)
+            fail($sformatf("%s: early sample probe late, %0d edges after the release", what,
+                           samples.edges_since_release()));
+          samples.drive_refused(random_sample(), random_sample());
+          probe_cycle = clk_cycle + 1;
+          @(negedge clk);
+          samples.idle_now();
+        end
       end
       stop_background();
       if (probe_command) begin
@@ -1763,6 +1860,9 @@ module ntn_sync_engine_tb;
     join
     while (!rst_n)
       @(negedge clk);
+
+    if (early_sample)
+      wait_clk_cycle(probe_cycle + 16);
 
     // first sample in the first cycle the document allows
     wait_samples_allowed();
@@ -1819,7 +1919,7 @@ module ntn_sync_engine_tb;
           if (round == 0)
             clk_reset_pulse(100.0, 1'b1, what);
           else
-            clk_reset_pulse(100.0 + real'(random_range(0, 3000)) / 10.0, 1'b0, what);
+            clk_reset_pulse(100.0 + real'(random_range(0, 3000)) / 10.0, 1'b0, what, round != 2);
           check_shadows({what, ": after traffic"});
           recover_and_capture(what, 1'b1, round == 3);
           stop_frames = 1'b1;
@@ -2181,6 +2281,7 @@ module ntn_sync_engine_tb;
         #(clk_period / 2.0);
         clk = 1'b1;
         clk_cycle++;
+        clk_rise_time = $realtime;
         #(clk_period / 2.0);
         clk = 1'b0;
         clk_falling_edge();
@@ -2255,6 +2356,8 @@ module ntn_sync_engine_tb;
         run_cases();
       else if (test_name == "nco_load")
         run_nco_load();
+      else if (test_name == "continuous")
+        run_continuous();
       else
         fail($sformatf("unknown run %s", test_name));
       -> finish_event;
@@ -2319,7 +2422,7 @@ module ntn_sync_engine_tb;
 
   function automatic real run_limit_ns();
     case (test_name)
-      "workload", "cases", "result_port": return 30.0e6;
+      "workload", "cases", "result_port", "continuous": return 30.0e6;
       "commit_sweep", "nco_load":         return 20.0e6;
       default:                            return 10.0e6;
     endcase

@@ -89,6 +89,13 @@ module sample_port (
     sent_count++;
   endfunction
 
+  // A sample the engine must ignore, so none is expected at the output
+  function automatic void drive_refused(logic [11:0] in_i, logic [11:0] in_q);
+    sample_in_i = in_i;
+    sample_in_q = in_q;
+    sample_in_valid = 1'b1;
+  endfunction
+
   // Inputs keep their last value between samples
   function automatic void idle_now();
     sample_in_valid = 1'b0;

@@ -14,6 +14,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from ntnmodel import engine, extractor, nsss, ofdm, predictor
+from ntnmodel import search as datapath
 from ntnmodel.engine import END, EPOCH_STROBE, FRAME_STROBE, SAMPLE, SUBFRAME_STROBE, Event
 
 COMMAND = "cd model && python3 -m ntnmodel.gen_cases --output ../tests/cases"
@@ -35,6 +36,7 @@ STATUS_RUNNING = 0x08
 
 SUBFRAME_CYCLES = 1_800
 SUBFRAME8_CYCLES = 5_000
+SHORT_SUBFRAME8_CYCLES = 25_600
 OTHER_SAMPLES = 16
 OTHER_SPACING = 64
 FIRST_SAMPLE_DELAY = 16
@@ -44,6 +46,10 @@ TAIL_CYCLES = 40_000
 # Search budget at LANES = 4 plus the sweep of 8 x 504 words
 assert 8 * SUBFRAME_CYCLES + SUBFRAME8_CYCLES >= 70_200 // 4 + 1_000
 assert TAIL_CYCLES >= 70_200 // 4 + 8 * 504 + 10_000
+
+# A frame without subframe 9 between two windows holds the last search and the
+# sweep of 504 words every 4 cycles at LANES = 4
+assert 8 * SUBFRAME_CYCLES + SHORT_SUBFRAME8_CYCLES >= 70_200 // 4 + 4 * 8 * 504 + 5_000
 
 # =============================================================================
 # Cases
@@ -67,6 +73,36 @@ class CaseSpec:
     elevation_deg: float = 40.0
     azimuth_deg: float = 30.0
     approach: float = 1.0
+    continuous: bool = False
+    short_frames: tuple = ()
+    second_window: tuple = ()
+
+
+@dataclass
+class Window:
+    first_frame: int
+    cell: int
+    offset: int
+    residual_ramp: int
+    snr_db: float
+
+
+def windows(spec):
+    """Windows of a case, each eight frames from its first frame."""
+    if not spec.window:
+        return []
+    plan = [Window(0, spec.cell, spec.offset, spec.residual_ramp, spec.snr_db)]
+    if spec.second_window:
+        plan.append(Window(*spec.second_window))
+    return plan
+
+
+def frame_window(spec, frame):
+    """(window, capture index) of a frame, or (None, None) outside every window."""
+    for window in windows(spec):
+        if window.first_frame <= frame < window.first_frame + engine.CAPTURES:
+            return window, frame - window.first_frame
+    return None, None
 
 
 CASES = (
@@ -79,6 +115,12 @@ CASES = (
     CaseSpec("nco_load", cell=0, offset=0, ramp_rates=(0, 0), residual_ramp=0,
              snr_db=20.0, seed=14, spacing=64, frames=2, window=False,
              subframe9_samples=480, elevation_deg=85.0, azimuth_deg=90.0),
+    # Two windows with CONTINUOUS set. Frame 8 stops after subframe 8 and leaves
+    # the sweep its time, so the second window starts with frame 9. The first
+    # window is strong so that stale sums in its banks would win the second.
+    CaseSpec("continuous", cell=253, offset=1, ramp_rates=(-1_200, 900), residual_ramp=0,
+             snr_db=20.0, seed=15, frames=17, elevation_deg=55.0, azimuth_deg=150.0,
+             continuous=True, short_frames=(8,), second_window=(9, 402, 2, 1, 0.0)),
 )
 
 CARRIER = 2_185_000_000
@@ -196,6 +238,7 @@ def schedule(spec):
             items.append([cycle, flags, 0, None])
             if frame == spec.frames:
                 break
+            short = frame in spec.short_frames
             start = cycle
             if subframe == 9:
                 count = spec.subframe9_samples
@@ -214,6 +257,9 @@ def schedule(spec):
 
             if subframe == 9:
                 cycle = start + FIRST_SAMPLE_DELAY + (count - 1) * spacing + FIRST_SAMPLE_DELAY
+            elif subframe == 8 and short:
+                cycle = start + SHORT_SUBFRAME8_CYCLES
+                break
             elif subframe == 8:
                 cycle = start + SUBFRAME8_CYCLES
             else:
@@ -296,8 +342,9 @@ def synthesize(spec, configuration, items, words):
     times = prediction_times(items)
     phases = nco_phase_at_loads(items, words)
 
-    noise_power = SIGNAL_POWER * 10.0 ** (-spec.snr_db / 10.0)
-    scale = ofdm.backoff_scale(SIGNAL_POWER + noise_power, BACKOFF_DB)
+    def noise_and_scale(snr_db):
+        power = SIGNAL_POWER * 10.0 ** (-snr_db / 10.0)
+        return power, ofdm.backoff_scale(SIGNAL_POWER + power, BACKOFF_DB)
 
     # one Doppler per frame, taken at the target time of its prediction
     doppler = {}
@@ -307,17 +354,22 @@ def synthesize(spec, configuration, items, words):
     subframes = {}
     for frame in range(spec.frames):
         frequency, rate = doppler.get(frame, (0.0, 0.0))
+        window, capture = frame_window(spec, frame)
+        noise_power, scale = noise_and_scale(window.snr_db if window else spec.snr_db)
         for subframe in range(10):
-            network_frame = (frame + spec.offset) % 8
+            if subframe == 9 and frame in spec.short_frames:
+                break
             grid = None
-            if subframe == 9 and spec.window:
-                grid = nsss.resource_grid(spec.cell, network_frame)
+            if subframe == 9 and window:
+                grid = nsss.resource_grid(window.cell, (capture + window.offset) % 8)
             if grid is None:
                 grid = ofdm.random_grid(generator)
             clean = ofdm.modulate_subframe(grid)
             if subframe == 9 and frame in phases:
                 # carrier phase left after the NCO: common phase less the ramp law
-                ramp = spec.ramp_rates[spec.residual_ramp] * frame * frame * 2.0 ** -16
+                residual = window.residual_ramp if window else spec.residual_ramp
+                index = capture if window else frame
+                ramp = spec.ramp_rates[residual] * index * index * 2.0 ** -16
                 phase = COMMON_PHASE - phases[frame] - ramp
                 signal = ofdm.rotate(clean, frequency, rate, phase)
             else:
@@ -349,12 +401,61 @@ def register_writes(spec, configuration):
     writes = [(REGISTER_STAGED + 4 * index, value & 0xFFFFFFFF) for index, value in enumerate(values)]
     ramp0, ramp1 = spec.ramp_rates
     writes.append((REGISTER_RAMP_RATE, ((ramp1 & 0xFFFF) << 16) | (ramp0 & 0xFFFF)))
-    writes.append((REGISTER_CONTROL, 0))
+    writes.append((REGISTER_CONTROL, 1 if spec.continuous else 0))
     writes.append((REGISTER_IRQ_ENABLE, 0x1))
     writes.append((REGISTER_CMD, COMMAND_COMMIT))
     if spec.window:
         writes.append((REGISTER_CMD, COMMAND_START))
     return writes
+
+
+def later_window(spec, window, items, result, search):
+    """Captures, records and banks of a window after the first.
+
+    The engine model runs one window, and its sample outputs cover the whole
+    stream, so later windows are cut from those outputs here. Every window
+    starts with fresh banks, because its first updates overwrite.
+    """
+    first_samples = {}
+    ordinal = 0
+    for _, flags, _, slot in items:
+        if flags & SAMPLE:
+            if slot[1] == 9 and slot[2] == 0:
+                first_samples[slot[0]] = ordinal
+            ordinal += 1
+
+    captures = []
+    for capture in range(engine.CAPTURES):
+        first = first_samples[window.first_frame + capture]
+        samples = result.sample_out[first:first + extractor.SUBFRAME_SAMPLES]
+        captures.append(extractor.extract_subframe(samples))
+        result.capture_starts.append(first)
+        result.records.append(engine.completion_record(capture))
+    result.captures.extend(captures)
+    if search:
+        result.banks, result.peak = engine.search_window(captures, spec.ramp_rates)
+        result.records.extend(engine.peak_records(result.peak))
+
+
+def check_peaks(spec, peaks, banks, result):
+    """Each window finds its own cell, and stale sums would change a later peak."""
+    for window, peak in zip(windows(spec), peaks):
+        if (peak.cell, peak.offset, peak.ramp) != (window.cell, window.offset, window.residual_ramp):
+            raise RuntimeError("%s: window peak %s, planned cell %d offset %d ramp %d" % (
+                spec.name, peak, window.cell, window.offset, window.residual_ramp))
+
+    # banks that kept the previous window's sums instead of overwriting them
+    for index in range(1, len(peaks)):
+        stale = datapath.AccumulatorBanks()
+        for bank in range(datapath.BANKS):
+            stale.words[bank][:engine.CELLS] = list(banks[index - 1][bank])
+        captures = result.captures[engine.CAPTURES * index:engine.CAPTURES * (index + 1)]
+        for capture, elements in enumerate(captures):
+            for bank, address, ramp, update_i, update_q, _ in datapath.capture_updates(
+                    elements, engine.SEARCH_LANES, capture, *spec.ramp_rates):
+                stale.apply(bank, address, ramp, update_i, update_q, False)
+        if engine.Peak(*datapath.sweep_peak(stale)) == peaks[index]:
+            raise RuntimeError("%s: window %d finds the same peak over stale sums" % (spec.name, index))
 
 
 def build(spec, search=True):
@@ -370,6 +471,14 @@ def build(spec, search=True):
     result = model.run(events)
     if [(p.frequency, p.rate) for p in result.predictions] != words:
         raise RuntimeError("engine predictions differ from the schedule's")
+    peaks = [result.peak]
+    banks = [result.banks]
+    for window in windows(spec)[1:]:
+        later_window(spec, window, items, result, search)
+        peaks.append(result.peak)
+        banks.append(result.banks)
+    if search:
+        check_peaks(spec, peaks, banks, result)
     return {
         "spec": spec,
         "configuration": configuration,
@@ -377,6 +486,8 @@ def build(spec, search=True):
         "events": events,
         "doppler": doppler,
         "result": result,
+        "peaks": peaks,
+        "banks": banks,
     }
 
 
@@ -411,9 +522,12 @@ def write_case(case, directory):
     samples = [engine.sample_payload(i, q) for i, q in result.sample_out]
     nco = [((p.frequency & ((1 << 48) - 1)) << 24) | (p.rate & 0xFFFFFF) for p in result.predictions]
 
+    # a peak record's metric word may start with any nibble
     records = []
-    for index, word in enumerate(result.records):
-        completion = (word >> 28) == 1 and index < len(result.captures)
+    metric_next = False
+    for word in result.records:
+        completion = (word >> 28) == 1 and not metric_next
+        metric_next = (word >> 28) == 2 and not metric_next
         mask = 0xFFFF0000 if completion else 0xFFFFFFFF
         records.append((mask << 32) | word)
 
