@@ -128,15 +128,15 @@ No part of a record is ever sent alone.
 
 The record types are given in the table below.
 
-==========  =====  ==========================================================
+==========  =====  ==============================================================
 Record      Words  Content
-==========  =====  ==========================================================
+==========  =====  ==============================================================
 Completion  1      ``[31:28]`` = 1, ``[27:25]`` capture index m, ``[24:16]`` 0,
                    ``[15:0]`` search cycles of this capture (saturated at 65,535)
 Peak        2      word 0: ``[31:28]`` = 2, ``[27:13]`` 0, ``[12]`` ramp,
                    ``[11:9]`` frame offset, ``[8:0]`` cell ID;
                    word 1: metric, ``I^2 + Q^2`` of the peak, unsigned
-==========  =====  ==========================================================
+==========  =====  ==============================================================
 
 3 Operation
 ===========
@@ -166,7 +166,9 @@ of the window's first frame.
 
 STOP (CMD bit 1) prevents any further capture. A search in progress completes
 and issues its completion record. The window in progress is abandoned, and no
-peak record is issued for it.
+peak record is issued for it. The window-end sweep belongs to its window: a STOP
+that arrives during the sweep lets the sweep finish, but no peak record is
+issued, and PEAK_CELL, PEAK_METRIC and IRQ_STATUS.WINDOW_DONE do not change.
 
 3.2 Search of a capture
 -----------------------
@@ -205,39 +207,39 @@ The table below gives the register map. Access RO is read-only, RW
 read-write, W1C write 1 to clear, WO write-only (reads as 0) and RWS a staged
 register, read-write, that reaches the ``clk`` domain only with COMMIT.
 
-======  ===============  ======  =========  =========================================================
-Offset  Name             Access  Reset      Fields
-======  ===============  ======  =========  =========================================================
-0x000   ID               RO      0x4E540100 identification
-0x004   INFO             RO      LANES      ``[3:0]`` LANES, the number of correlator lanes
-0x008   CMD              WO      0          ``[0]`` START, ``[1]`` STOP, ``[2]`` COMMIT
-0x00C   CONTROL          RW      0          ``[0]`` CONTINUOUS
-0x010   STATUS           RO      \-         see section 4.3
-0x014   IRQ_STATUS       W1C     0          ``[0]`` WINDOW_DONE, ``[1]`` RESULT_OVERFLOW, ``[2]`` CAPTURE_DONE
-0x018   IRQ_ENABLE       RW      0          same bits as IRQ_STATUS
-0x01C   SEARCH_CYCLES    RO      0          ``[15:0]`` search cycles of the last capture
-0x020   PEAK_CELL        RO      0          ``[8:0]`` cell ID, ``[11:9]`` offset, ``[12]`` ramp
-0x024   PEAK_METRIC      RO      0          metric of the last peak
-0x028   NCO_FREQ_HI      RO      0          ``F[47:16]`` of the last prediction
-0x02C   NCO_FREQ_LO      RO      0          ``[15:0]`` ``F[15:0]`` of the last prediction
-0x030   NCO_RATE         RO      0          ``[23:0]`` ``R`` of the last prediction
-0x034   GNSS_TAG         RO      0          ``[23:0]`` last epoch tag
-0x100   SAT_POS_X        RWS     0          satellite position x, m, signed
-0x104   SAT_POS_Y        RWS     0          satellite position y, m, signed
-0x108   SAT_POS_Z        RWS     0          satellite position z, m, signed
-0x10C   SAT_VEL_X        RWS     0          satellite velocity x, 2^-10 m/s, signed
-0x110   SAT_VEL_Y        RWS     0          satellite velocity y, 2^-10 m/s, signed
-0x114   SAT_VEL_Z        RWS     0          satellite velocity z, 2^-10 m/s, signed
-0x118   SAT_ACC_X        RWS     0          satellite acceleration x, 2^-16 m/s^2, signed
-0x11C   SAT_ACC_Y        RWS     0          satellite acceleration y, 2^-16 m/s^2, signed
-0x120   SAT_ACC_Z        RWS     0          satellite acceleration z, 2^-16 m/s^2, signed
-0x124   EPOCH_TAG        RWS     0          ``[23:0]`` GNSS time of the state vector, ms
-0x128   UE_POS_X         RWS     0          UE position x, m, signed
-0x12C   UE_POS_Y         RWS     0          UE position y, m, signed
-0x130   UE_POS_Z         RWS     0          UE position z, m, signed
-0x134   CARRIER          RWS     0          carrier frequency, Hz, unsigned
-0x138   RAMP_RATE        RWS     0          ``[15:0]`` ramp 0 rate, ``[31:16]`` ramp 1 rate, 2^-16 turn per capture^2, signed
-======  ===============  ======  =========  =========================================================
+======  ===============  ======  ==========  =================================================================================
+Offset  Name             Access  Reset       Fields
+======  ===============  ======  ==========  =================================================================================
+0x000   ID               RO      0x4E540100  identification
+0x004   INFO             RO      LANES       ``[3:0]`` LANES, the number of correlator lanes
+0x008   CMD              WO      0           ``[0]`` START, ``[1]`` STOP, ``[2]`` COMMIT
+0x00C   CONTROL          RW      0           ``[0]`` CONTINUOUS
+0x010   STATUS           RO      \-          see section 4.3
+0x014   IRQ_STATUS       W1C     0           ``[0]`` WINDOW_DONE, ``[1]`` RESULT_OVERFLOW, ``[2]`` CAPTURE_DONE
+0x018   IRQ_ENABLE       RW      0           same bits as IRQ_STATUS
+0x01C   SEARCH_CYCLES    RO      0           ``[15:0]`` search cycles of the last capture
+0x020   PEAK_CELL        RO      0           ``[8:0]`` cell ID, ``[11:9]`` offset, ``[12]`` ramp
+0x024   PEAK_METRIC      RO      0           metric of the last peak
+0x028   NCO_FREQ_HI      RO      0           ``F[47:16]`` of the last prediction
+0x02C   NCO_FREQ_LO      RO      0           ``[15:0]`` ``F[15:0]`` of the last prediction
+0x030   NCO_RATE         RO      0           ``[23:0]`` ``R`` of the last prediction
+0x034   GNSS_TAG         RO      0           ``[23:0]`` last epoch tag
+0x100   SAT_POS_X        RWS     0           satellite position x, m, signed
+0x104   SAT_POS_Y        RWS     0           satellite position y, m, signed
+0x108   SAT_POS_Z        RWS     0           satellite position z, m, signed
+0x10C   SAT_VEL_X        RWS     0           satellite velocity x, 2^-10 m/s, signed
+0x110   SAT_VEL_Y        RWS     0           satellite velocity y, 2^-10 m/s, signed
+0x114   SAT_VEL_Z        RWS     0           satellite velocity z, 2^-10 m/s, signed
+0x118   SAT_ACC_X        RWS     0           satellite acceleration x, 2^-16 m/s^2, signed
+0x11C   SAT_ACC_Y        RWS     0           satellite acceleration y, 2^-16 m/s^2, signed
+0x120   SAT_ACC_Z        RWS     0           satellite acceleration z, 2^-16 m/s^2, signed
+0x124   EPOCH_TAG        RWS     0           ``[23:0]`` GNSS time of the state vector, ms
+0x128   UE_POS_X         RWS     0           UE position x, m, signed
+0x12C   UE_POS_Y         RWS     0           UE position y, m, signed
+0x130   UE_POS_Z         RWS     0           UE position z, m, signed
+0x134   CARRIER          RWS     0           carrier frequency, Hz, unsigned
+0x138   RAMP_RATE        RWS     0           ``[15:0]`` ramp 0 rate, ``[31:16]`` ramp 1 rate, 2^-16 turn per capture^2, signed
+======  ===============  ======  ==========  =================================================================================
 
 Register bits that the table does not name read as 0. IRQ_STATUS.CAPTURE_DONE
 is set when the completion record of a capture is made. A write to a staged
@@ -284,9 +286,9 @@ W1C write in the cycle an IRQ_STATUS bit sets      the bit stays set
 
 STATUS is read-only. Its fields are given in the table below.
 
-=====  =================  ===========================================================
+=====  =================  ==============================================================
 Bit    Name               Meaning
-=====  =================  ===========================================================
+=====  =================  ==============================================================
 0      CLK_RESET          the ``clk`` domain is in reset, as seen in the ``hclk`` domain
 1      CONFIG_VALID       the ``clk`` domain holds a committed configuration
 2      TIME_VALID         a GNSS epoch has been seen since the last reset of ``clk``
@@ -295,7 +297,7 @@ Bit    Name               Meaning
 5      COMMIT_PENDING     a COMMIT has not been acknowledged yet
 6      RESULT_OVERFLOW    a record was dropped, cleared with IRQ_STATUS.RESULT_OVERFLOW
 10:8   CAPTURE            index m of the last completed capture
-=====  =================  ===========================================================
+=====  =================  ==============================================================
 
 Bits 1 to 4 are copied from the ``clk`` domain through synchronizers and may
 lag it by up to 4 ``hclk`` cycles. Bits 10 to 8 arrive with the capture
