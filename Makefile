@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# Makefile : synthesis to placement of ntn_sync_engine
+# Makefile : ntn_sync_engine flow, checks and continuous integration
 # -----------------------------------------------------------------------------
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

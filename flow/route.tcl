@@ -1,0 +1,150 @@
+# -----------------------------------------------------------------------------
+# route.tcl : antenna cells, global and detailed routing
+# -----------------------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+read_db $stage_dir/5_cts.odb
+read_corners
+set ::clock_tree_built 1
+load_func_timing
+
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Antenna cells at the SRAM edges
+# =============================================================================
+# The SRAM abstracts carry no antenna values, so check_antennas cannot see a
+# long net into an SRAM input or out of an SRAM output. A diode goes beside
+# every such input pin and beside every gate that an SRAM output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+
+# Tie cells sit close to their pins and drive from diffusion
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL" || [tied $net]} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [$load getAvgXY] found x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "route: $diodes antenna cells at SRAM pins and their loads"
+detailed_placement
+global_connect
+
+# Soft blockages keep the channel mouths free of logic at placement, and
+# repair cells may still land there
+set soft_cells 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+            incr soft_cells
+        }
+    }
+}
+puts "route: $soft_cells cells inside soft blockages"
+
+# =============================================================================
+# Global route
+# =============================================================================
+# Metal2 is kept least crowded, since detailed routing slows most there
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal1 0.65
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_report_file $stage_dir/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_before_repair
+
+# Routed clock wires move the arrivals, and nets that detour round the SRAM
+# column exceed the slew limit, so design and timing are repaired again on
+# global-route parasitics and the changed nets rerouted
+set hold_margin 0.05
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage 6_global
+write_db $stage_dir/6_global.odb
+
+# Detailed routing only from a global route that keeps close to timing
+set setup_floor -0.3
+set global_wns [sta::worst_slack -max -corner slow]
+if {$global_wns < $setup_floor} {
+    error [format "route: slow setup WNS %.3f ns at global route is below %.1f ns" $global_wns $setup_floor]
+}
+
+# =============================================================================
+# Antennas and fill
+# =============================================================================
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# Plain fill only: the decap cells break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+detailed_route -output_drc $stage_dir/6_route_drc.rpt -verbose 1
+check_antennas -report_file $stage_dir/6_antenna.rpt
+
+write_db  $stage_dir/6_route.odb
+write_db  $stage_dir/final.odb
+write_def $stage_dir/final.def
+
+# Extraction drops the router's patches, so it comes after the database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+read_spef  $stage_dir/final.spef
+report_stage 6_route
