@@ -16,4 +16,5 @@ synth_0     (work)    synthesis  \-          \-      \-      \-        \-   80,0
 synth_1     5c3d1df   synthesis  \-          \-      \-      \-        \-   935,274           synth_1.rst
 place_1     5c3d1df   placement  +0.470      0.000   -0.564  \-        \-   1,138,551         place_1.rst
 place_2     2ffddde   placement  +0.031      0.000   -0.561  \-        \-   1,140,218         place_2.rst
+route_1     (trial)   routed     -1.246      -6.095  -0.055  0         0    1,203,400         route_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
