@@ -137,8 +137,8 @@ fixes and the checks that cover them are given in the table below.
      - Channels of at least 120 um, halos of at least 20 um and soft
        blockages at the channel mouths. H is checked against the bank stack
        (Spec 9.4).
-     - ``runs/place_1.rst`` (channel sizes at the sized outline); the
-       global-route overflow goes in the routing run record, not yet run
+     - ``runs/place_1.rst`` (channel sizes at the sized outline) and
+       ``runs/route_1.rst`` (zero global-route overflow, trial run)
    * - R11
      - The unit estimates were low. The kit has no full-adder cell, so a
        16x8 complex multiply takes about 2,000 to 2,300 cells, a lane about
@@ -158,8 +158,8 @@ fixes and the checks that cover them are given in the table below.
      - The SRAM clock pins lead their pipeline registers by 0.5 to 0.7 ns,
        which also lengthens the read path, and the inputs keep over 6 ns of
        setup budget (Spec 8.3).
-     - the clock-tree run record (timing at slow and fast on every SRAM pin,
-       hold cell count), not yet run
+     - ``runs/route_1.rst`` (SRAM clock lead at slow and fast, hold cell
+       count, trial run)
    * - R13
      - The strip of revision B removes 8.5% of the free area and gives 53.6%
        utilization, not the quoted 11% and 55%. Those figures hold only at
