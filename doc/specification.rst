@@ -666,8 +666,8 @@ before the RTL. The model's NSSS generator follows the sequence and OFDM
 definitions of 3GPP TS 36.211, sections 10.2.7.2 and 10.2.8. A sign or
 bin error common to the model and the RTL therefore still fails. The
 self-checking top-level testbench in ``tb/`` is written from the
-specification by an engineer other than the RTL's author. Its runs are listed
-in the table below.
+specification and the interface document, not from the RTL. Its runs are
+listed in the table below.
 
 ======================  ========================================================
 Run                     What it shows
