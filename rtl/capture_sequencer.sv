@@ -419,18 +419,29 @@ module capture_sequencer (
     logic        counting;
     logic [15:0] cycle_count;
 
+    logic        next_pending;
+    logic        next_active;
+
     assign launch = search_pending & (extract_seen | extract_done);
+
+    assign next_pending = capture_complete | (search_pending & ~launch);
+    assign next_active  = launch | (search_active & ~search_done);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             extract_seen   <= 1'b0;
             search_pending <= 1'b0;
             search_active  <= 1'b0;
+            searching      <= 1'b0;
             search_start   <= 1'b0;
             search_capture <= 3'd0;
             write_select   <= 1'b0;
         end else begin
             search_start <= launch;
+
+            // STATUS.SEARCHING leaves from a register, so that the hclk
+            // synchronizer never samples a glitch of the OR
+            searching <= next_pending | next_active;
 
             if (subframe9_start || launch) begin
                 extract_seen <= 1'b0;
@@ -483,7 +494,6 @@ module capture_sequencer (
     end
 
     assign capture_index      = search_capture;
-    assign searching          = search_pending | search_active;
     assign completion_push    = search_done & search_active;
     assign completion_capture = search_capture;
     assign completion_cycles  = write_mark;
