@@ -36,10 +36,9 @@ if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
 
 # Scan, the clock tree and timing repair add area after synthesis. The die
 # is sized for the final cell area, taken as synthesis times this factor.
-# Scan flops, tie cells and placement buffers alone took the first netlist
-# to 1.22 times its synthesized area, and the tree and hold repair are
-# taken to add about a tenth more.
-set growth       1.35
+# The first routed runs ended at 1.29 times the synthesized area (scan
+# flops, tie cells, the tree and hold repair).
+set growth       1.30
 set utilization  0.49
 set aspect       1.6
 set notch_width  0.40

@@ -89,8 +89,10 @@ set column_top [expr {[lindex $channels end 1] + $bank_height}]
 # East pair in the upper arm
 # =============================================================================
 # Flush with the east edge of the core in revision A. Revision B has the
-# same placement moved west by the strip.
-set east_channel [snap_up $min_channel $row_height]
+# same placement moved west by the strip. The channel is as wide as the
+# column's, since a 121 um channel overflowed at its west mouth once scan
+# wiring and hold buffers were added.
+set east_channel $channel
 set east_y       $core_notch_y
 set east_x_a     [expr {floor(($east_a - $margin_x - $bank_width) / $site_width) * $site_width}]
 set east_x_b     [expr {floor(($east_b - $margin_x - $bank_width) / $site_width) * $site_width}]

@@ -137,7 +137,21 @@ global_connect
 # Detailed route
 # =============================================================================
 detailed_route -output_drc $stage_dir/6_route_drc.rpt -verbose 1
-check_antennas -report_file $stage_dir/6_antenna.rpt
+
+# Routed detours can exceed the antenna ratio that the global route
+# predicted. Diodes go in with the fill taken out, and the router then
+# repairs only what changed.
+set antenna_round 0
+while {[check_antennas -report_file $stage_dir/6_antenna.rpt] > 0 && $antenna_round < 3} {
+    incr antenna_round
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $stage_dir/6_route_drc.rpt -verbose 1
+}
+puts "route: $antenna_round antenna rounds after detailed routing"
 
 write_db  $stage_dir/6_route.odb
 write_db  $stage_dir/final.odb
