@@ -80,7 +80,7 @@ $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/4_place.odb flow/report_timing.tcl con
 # =============================================================================
 # Clock tree, routing and GDS
 # =============================================================================
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 
@@ -90,18 +90,64 @@ $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl
 
 route: $(LAYOUT_DIR)/6_route.odb
 
-$(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/6_route.log
-	@test -f $(LAYOUT_DIR)/final.odb
+	@test -f $@
+
+# The ECO stage repairs extracted timing on the routed database and writes
+# final.odb, final.def and final.spef over the routing stage's copies
+eco: $(LAYOUT_DIR)/7_eco.odb
+
+$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.odb flow/eco.tcl flow/corners.tcl
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
+	@test -f $(LAYOUT_DIR)/7_eco.odb
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
 	    2>&1 | tee $(LAYOUT_DIR)/final_gds.log
 	@test -f $@
 
-final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+final: $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+.PHONY: views
+
+VIEWS_DIR    := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_supply.v $(LAYOUT_DIR)/final.v \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(VIEWS_DIR)/constraints/$(mode).sdc)
+	@ls -lR $(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supply.v &: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	$(STAGE_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_abstract.log
+	@test -f $(VIEWS_DIR)/$(TOP).v
+
+$(LAYOUT_DIR)/final.v: $(VIEWS_DIR)/$(TOP).v
+	cp $< $@
+
+# One session for each corner, with only that corner's libraries
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/corners.tcl constraints/func.sdc
+	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$*.log
+	@test -f $(VIEWS_DIR)/$(TOP)_$*.lib
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb flow/views.tcl constraints/%.sdc
+	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$*.log
+	@test -f $@
+
+$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)/constraints
+	cp $< $@
 
 # =============================================================================
 # Checks and picture
@@ -148,3 +194,80 @@ model-test:
 
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
+
+# =============================================================================
+# Revision B pin comparison
+# =============================================================================
+.PHONY: compare-pins
+
+REFERENCE ?= $(BUILD)/a/final.odb
+REVISED   ?= $(BUILD)/b/final.odb
+
+compare-pins:
+	REFERENCE=$(REFERENCE) REVISED=$(REVISED) $(OPENROAD) scripts/compare_pins.tcl
+
+# =============================================================================
+# Own sign-off scripts
+# =============================================================================
+.PHONY: gds-layers utilization reset-xcheck own-checks
+
+# The checks read the views as they stand and never start a layout run, so a
+# missing view fails its check instead of rebuilding it
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+GDS_LAYERS   = klayout -zz -r scripts/check_gds_layers.py -rd gds=$(LAYOUT_DIR)/final.gds
+UTILIZATION  = DATABASE=$(LAYOUT_DIR)/final.odb REVISION=$(REVISION) $(OPENROAD) scripts/utilization.tcl
+RESET_XCHECK = scripts/reset_xcheck.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/reset_xcheck
+
+gds-layers:
+	$(GDS_LAYERS)
+
+utilization:
+	$(UTILIZATION)
+
+reset-xcheck:
+	$(RESET_XCHECK)
+
+own-checks:
+	@failed=""; \
+	$(GDS_LAYERS) || failed="$$failed gds-layers"; \
+	$(UTILIZATION) || failed="$$failed utilization"; \
+	$(RESET_XCHECK) || failed="$$failed reset-xcheck"; \
+	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LAYOUT_DIR) $(FINAL_NETLIST) || failed="$$failed scan-sim"; \
+	BUILD=$(abspath $(BUILD)) bash formal/run.sh || failed="$$failed proof"; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL (failed:$$failed)"; exit 1; fi; \
+	echo "own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof)"
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+.PHONY: feed-points check-feed-points signoff-revision signoff
+
+# IR-drop feed points of one revision, committed under signoff/
+feed-points: $(LAYOUT_DIR)/3_pdn.odb
+	DATABASE=$< OUTPUT=signoff/$(TOP).feed_$(REVISION).toml REVISION=$(REVISION) \
+	    $(OPENROAD) scripts/gen_feed_points.tcl
+
+check-feed-points: $(LAYOUT_DIR)/3_pdn.odb
+	DATABASE=$< OUTPUT=$(LAYOUT_DIR)/feed_points.toml REVISION=$(REVISION) \
+	    $(OPENROAD) scripts/gen_feed_points.tcl
+	diff $(LAYOUT_DIR)/feed_points.toml signoff/$(TOP).feed_$(REVISION).toml
+
+# Every stage of one revision, the sign-off command and the own scripts. A
+# failure does not stop the later steps, so that one run lists every miss.
+signoff-revision:
+	@failed=""; \
+	$(MAKE) final views REVISION=$(REVISION) || failed="$$failed layout"; \
+	signoff run signoff/$(TOP).toml -D revision=$(REVISION) -j $(THREADS) || failed="$$failed signoff"; \
+	$(MAKE) check-feed-points own-checks REVISION=$(REVISION) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-revision $(REVISION): FAIL ($$failed)"; exit 1; fi; \
+	echo "signoff-revision $(REVISION): PASS"
+
+signoff:
+	@failed=""; \
+	$(MAKE) synth || failed="$$failed synth"; \
+	$(MAKE) signoff-revision REVISION=a || failed="$$failed a"; \
+	$(MAKE) signoff-revision REVISION=b || failed="$$failed b"; \
+	$(MAKE) compare-pins || failed="$$failed compare-pins"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed)"; exit 1; fi; \
+	echo "signoff: PASS"

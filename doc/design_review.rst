@@ -136,9 +136,10 @@ fixes and the checks that cover them are given in the table below.
      - high
      - Channels of at least 120 um, halos of at least 20 um and soft
        blockages at the channel mouths. H is checked against the bank stack
-       (Spec 9.4).
-     - ``runs/place_1.rst`` (channel sizes at the sized outline) and
-       ``runs/route_1.rst`` (zero global-route overflow, trial run)
+       (Spec 9.4). The east pair's channel was widened to the column's
+       after a 121 um channel overflowed at its mouth.
+     - ``runs/route_2.rst`` (overflow at the east channel mouth) and
+       ``runs/route_3.rst`` (global route of the widened channel)
    * - R11
      - The unit estimates were low. The kit has no full-adder cell, so a
        16x8 complex multiply takes about 2,000 to 2,300 cells, a lane about
@@ -168,8 +169,8 @@ fixes and the checks that cover them are given in the table below.
      - The utilization of revision B is derived, reported and held at or
        below 55%, and the specification states the difference and its
        cause (Spec 9.2).
-     - ``scripts/check_floorplan.tcl`` (utilization of the placed database)
-       on both revisions
+     - ``scripts/check_floorplan.tcl`` (placed database) and
+       ``scripts/utilization.tcl`` (final database) on both revisions
    * - S1
      - A ``clk`` reset alone while an AHB staged write is held for a COMMIT
        acknowledge. An asynchronous clear of the ``hclk`` side raises
@@ -219,9 +220,9 @@ fixes and the checks that cover them are given in the table below.
        with two pairs in the upper arm fits revision A but not the narrower
        revision B.
      - high
-     - Handled. Six banks stay in the west column with about 10 um between
-       back-to-back banks, a stack of 1,528 um against H = 1,546 um, which
-       is the same in both outlines (Spec 9.4).
+     - Handled. Six banks stay in the west column with 11.3 um between
+       back-to-back banks, a stack of 1,692 um in a core 1,697 um high,
+       which is the same in both outlines (Spec 9.4).
      - ``make floorplan`` in both revisions (macro report in
        ``runs/place_1.rst``)
    * - S6

@@ -15,15 +15,16 @@ corner.
 =======================  ====================  ====================
 Item                     Revision A            Revision B
 =======================  ====================  ====================
-height H                 1,546 um              1,546 um
-width of the upper arm   2,474 um              2,290 um
-width of the lower arm   1,484 um              1,484 um
-notch (south-east)       990 x 696 um          806 x 696 um
-area                     3.137 mm^2            2.980 mm^2
+height H                 1,712.34 um           1,712.34 um
+width of the upper arm   2,739.84 um           2,535.84 um
+width of the lower arm   1,644.00 um           1,644.00 um
+notch (south-east)       1,095.84 x 771.12 um  891.84 x 771.12 um
+area                     3.847 mm^2            3.655 mm^2
 =======================  ====================  ====================
 
 The sizes are derived in "ntn_sync_engine: Specification", section 9, from
-the planned cell area, and are fixed again at RTL freeze.
+the synthesized cell area of the current netlist, and they hold once the
+outline is frozen at that area.
 
 2 Clocks and resets
 ===================
@@ -98,26 +99,32 @@ retimed to ``clk`` outside the block and get no synchronizer inside it.
 ======
 
 The pins are placed by side as given in the table below. Pins on the north
-and south edges use Metal2 or Metal4, and pins on the east, west and notch
-edges use Metal3. The banks of the west column block Metal1 to Metal4, so no
-pin lies over them. All north pins lie at least 50 um west of the east
-edge of revision B.
+and south edges alternate between Metal2 and Metal4, and pins on the east,
+west and notch edges use Metal3. The banks of the west column block Metal1
+to Metal4, so no pin lies over them. Every north pin lies at least 50 um
+west of the east edge of revision B.
 
 ====================  =================================  =====  ======================
 Side                  Ports                              Pins   Span (um)
 ====================  =================================  =====  ======================
-north                 AHB-Lite, ``irq``, result stream,  127    x = 830 to 2,239
+north                 AHB-Lite, ``irq``, result stream,  127    x = 1,368 to 1,948
                       timer strobes, ``clk``,
                       ``rst_n``, ``hclk``, ``hresetn``
-west                  ``sample_out_*``                   25     y = 220 to 300, mouth
-                                                                of the lowest channel
-notch, vertical edge  ``sample_in_*``                    25     x = 1,484,
-                                                                y = 0 to 696
-east                  ``gnss_*``                         25     y = 1,230 to 1,540,
+west                  ``sample_out_*``                   25     y = 251 to 321, in the
+                                                                lowest bank channel
+notch, vertical edge  ``sample_in_*``                    25     x = 1,644,
+                                                                y = 199 to 270
+east                  ``gnss_*``                         25     y = 1,495 to 1,565,
                                                                 above the east banks
-south                 ``scan_en``, ``test_mode``,        18     x = 830 to 1,480
+south                 ``scan_en``, ``test_mode``,        18     x = 1,192 to 1,257
                       ``scan_in``, ``scan_out``
 ====================  =================================  =====  ======================
+
+The spans run from the first pin centre to the last. Each pin is 0.2 um wide
+and 1 um long, with one end on the edge. Pins are 3.84 um apart on the north
+and south edges and 2.94 um apart on the others, with 24 um between groups,
+and the groups of each side are centred on the stretch of edge reserved for
+them.
 
 No pin is placed on the horizontal edge of the notch, which is shortened in
 revision B.
@@ -126,10 +133,11 @@ revision B.
 ============
 
 The block's supply pins are TopMetal1 straps that run north to south over the
-whole L. They are 10 um wide, VDD and VSS alternate 50 um apart, and each net
-repeats every 100 um, with the first VDD strap centred 25 um from the west
-edge. Below them the block uses Metal5 straps over the SRAMs and Metal1 cell
-rails. The block has no TopMetal2 shape, because TopMetal2 belongs to the
+whole L. They are 4 um wide and placed in pairs, VSS to the west and VDD to
+the east with 5 um between them, and each net repeats every 60.48 um. The
+first VSS strap is centred 25.28 um from the west edge and the first VDD strap
+34.28 um. Below them the block uses Metal5 straps over the SRAMs and Metal1
+cell rails. The block has no TopMetal2 shape, because TopMetal2 belongs to the
 chip.
 
 For IR-drop analysis the block assumes the chip's TopMetal2 grid given in the
@@ -143,26 +151,28 @@ layer, direction       TopMetal2, east to west
 strap width            10 um
 pitch                  100 um for each net, VDD and VSS 50 um apart
 position               first VDD strap centred 25 um above the south edge
-connection             TopVia2 array at each crossing, 25 cuts, 0.088 ohm
-feed points            about 310 per net in revision A, 300 in revision B
+connection             TopVia2 array at each crossing, 10 cuts, 0.22 ohm
+feed points            621 per net in revision A
 =====================  ==================================================
 
-The straps of this grid are 40 um apart, which keeps the 5 um spacing that
-the kit requires between TopMetal2 lines wider than 5 um running side by
-side for more than 50 um. The block's static drop limit is 2.5% per rail,
-measured from these feed points. The drop in the chip's grid adds to it, so
-the chip holds its own share of the total drop outside the block.
+The straps of this grid are 40 um apart, which keeps the 5 um spacing that the
+kit requires between TopMetal2 lines wider than 5 um running side by side for
+more than 50 um (TM2.bR). The feed points of revision B are generated in the
+same way from the revision B layout. The block's static drop limit is 2.5% per
+rail, measured from these feed points. The drop in the chip's grid adds to it,
+so the chip holds its own share of the total drop outside the block.
 
 6 Revision B
 ============
 
-Revision B removes a strip 184 um wide along the east edge of the upper arm,
-for its full height of 850 um. The east edge of the upper arm moves from
-x = 2,474 um to x = 2,290 um. The GNSS pins move with that edge and keep
-their order, their y positions and their layer. Nothing else changes at the
-boundary. The north, west, south and notch pins keep their positions and
-layers, and the netlist is equivalent to revision A. Inside the block the
-east bank pair, the clock tree, placement and routing are redone.
+Revision B removes a strip 204.00 um wide along the east edge of the upper
+arm, for its full height of 941.22 um. The east edge of the upper arm moves
+from x = 2,739.84 um to x = 2,535.84 um. The GNSS pins move with that edge and
+keep their order, their y positions and their layer. Nothing else changes at
+the boundary. The north, west, south and notch pins keep their positions and
+layers, and the netlist is equivalent to revision A. Inside the block the east
+bank pair moves west by the width of the strip, and the power grid, its feed
+points, the clock tree, placement and routing are redone.
 
 7 Hand-off views
 ================
@@ -186,6 +196,44 @@ SDC          functional and scan shift modes, with the budgets of
 The Liberty models are made from the routed layout with its extracted
 parasitics. The SRAM timing in them comes from the kit's Liberty at each
 corner.
+
+``make views`` writes the files listed in the table below to ``views/`` in
+the build folder of the revision. The netlist is also copied to ``final.v``
+beside the routed database.
+
+=================================  ==============================================
+File                               Content
+=================================  ==============================================
+``ntn_sync_engine.gds``            layout, as written by ``make gds``
+``ntn_sync_engine.lef``            abstract, with the L as an OVERLAP outline
+``ntn_sync_engine.v``              netlist
+``ntn_sync_engine_supply.v``       netlist with ``VDD`` and ``VSS`` connected to
+                                   every cell
+``ntn_sync_engine_<corner>.lib``   timing model, ``<corner>`` is ``slow``,
+                                   ``typical`` or ``fast``
+``ntn_sync_engine_<corner>.spef``  parasitics of the routed layout
+``ntn_sync_engine_func.sdc``       functional constraints as read by the flow
+``ntn_sync_engine_shift.sdc``      scan shift constraints as read by the flow
+``constraints/func.sdc``,          constraint sources of the block
+``constraints/shift.sdc``
+=================================  ==============================================
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner. With several corners loaded, the fast model would take the slow
+corner's clock-to-output delays and hide hold misses at the chip. The models
+describe functional mode, with ``scan_en`` and ``test_mode`` at 0, so these
+two pins have no timing arcs. The data inputs keep the ``sg13g2_buf_2``
+driver of section 3, but the clock pins have no driving cell, so the clock
+arcs start at the pin and the chip adds its own clock driver. The models
+contain neither the 5% on-chip variation derates nor the clock uncertainty of
+the block's constraints, which the chip applies in its own analysis.
+
+The abstract has no obstruction in the notch and no TopMetal2 shape, so the
+chip can reach the notch pins from the DFE and run its TopMetal2 grid over
+the block. The kit's extraction rules hold a single RC corner, so the three
+SPEF files contain the same parasitics. In the written constraints every port
+delay refers to the clock pin of the register nearest the mean clock arrival,
+from which the budgets of section 3 are counted.
 
 8 Scan
 ======

@@ -459,69 +459,79 @@ inputs have negative setup times (-1.27 to -0.07 ns). The enables do not.
 -----------
 
 The outline is an L. It is a rectangle of width W and height H with
-W = 1.6 H, less a south-east corner of 0.4 W by 0.45 H that is left for the
-DFE. Its area is 0.82 W H = 1.312 H^2. Utilization is the area of the
-standard cells after routing, without fill and decap cells, divided by the
-core area less the macro area. No other definition is used in this
-repository.
+W = 1.6 H, less a south-east notch of 0.4 W by 0.45 H that is left for the
+DFE. The core is the L inset by 11 sites (5.28 um) on the west and east
+edges and by two rows (7.56 um) on the south and north edges, the edges of
+the notch included. Utilization is the area of the standard cells after
+routing, without fill and decap cells, divided by the core area less the
+macro area. No other definition is used in this repository.
 
-The derivation of the outline from the 49% utilization of revision A is given
-in the table below. The cell area is the planned 0.90 mm^2, and the outline
-is sized again from the placed cell area at RTL freeze.
+Scan, the clock tree and timing repair add cells after synthesis. The
+outline is sized for 49% utilization in revision A of an expected final cell
+area of 1.30 times the synthesized area, because the first routed runs ended
+at 1.29 times. The floorplan run derives it from the current
+netlist as given in the table below. Setting ``CELL_AREA_UM2`` freezes the
+outline at the cell area it was sized for.
 
-==========================================================  ==============
-Item                                                        Value
-==========================================================  ==============
-512x64 macro, 784.48 x 191.34 um, 8 off                     1.2008 mm^2
-256x32 macro, 416.64 x 118.78 um, 2 off                     0.0990 mm^2
-macros, M                                                   1.2998 mm^2
-standard cells                                              0.90 mm^2
-free area at 49%, 0.90 / 0.49                               1.837 mm^2
-L area, 1.837 + 1.300                                       3.137 mm^2
-H, sqrt(3.137 / 1.312)                                      1,546 um
-W, 1.6 H                                                    2,474 um
-notch, 0.4 W by 0.45 H                                      990 x 696 um
-lower arm width, 0.6 W                                      1,484 um
-upper arm height, 0.55 H                                    850 um
-==========================================================  ==============
+=========================================================  ================
+Item                                                       Value
+=========================================================  ================
+512x64 macro, 784.48 x 191.34 um, 8 off                    1,200,819 um^2
+256x32 macro, 416.64 x 118.78 um, 2 off                    98,977 um^2
+macros, M                                                  1,299,796 um^2
+synthesized cell area                                      935,717 um^2
+expected final cell area, 1.30 x 935,717                   1,216,432 um^2
+free area at 49%, 1,216,432 / 0.49                         2,482,514 um^2
+core area needed, free area + M                            3,782,311 um^2
+H for that core, (1.6 H - 10.56)(H - 15.12) - 0.288 H^2    1,711.16 um
+H, rounded up to a whole 3.78 um row                       1,712.34 um
+W, 1.6 H rounded up to a whole 0.48 um site                2,739.84 um
+notch west edge, 0.6 W on the site grid                    1,644.00 um
+notch top edge, 0.45 H on the row grid                     771.12 um
+notch                                                      1,095.84 x 771.12 um
+L area                                                     3,846,513 um^2
+core area, revision A                                      3,787,164 um^2
+free area, revision A, core area less M                    2,487,368 um^2
+expected utilization, revision A, 1,216,432 / 2,487,368    48.9%
+=========================================================  ================
 
-The floorplan script snaps these sizes to the 3.78 um rows and 0.48 um
-sites.
+The expected utilization is below 49% mainly because H and W are rounded up
+to whole rows and sites. The measured figure and its limit are given in
+section 9.4.
 
 9.2 Revision B
 --------------
 
-Revision B takes a strip off the east side of the upper arm, the full height
-of the arm and 5% of the L's area. Its width is 0.05 x 0.82 W H / 0.55 H =
-0.0745 W. The result is derived in the table below.
+Revision B takes a strip off the east side of the upper arm, for the full
+height of the arm, and keeps W and H. The strip is 5% of the L's area of
+0.82 W H, which makes its width 0.05 x 0.82 W H / 0.55 H = 0.0745 W. The
+result is derived in the table below.
 
-================================================  ==============
+================================================  ===================
 Item                                              Value
-================================================  ==============
-strip, 0.0745 W by 0.55 H                         184.4 x 850 um
-strip area                                        0.157 mm^2
-upper arm width                                   2,290 um
-L area                                            2.980 mm^2
-free area, 2.980 - 1.300                          1.680 mm^2
-loss of free area, 0.157 / 1.837                  8.5%
-utilization, 0.90 / 1.680                         53.6%
-================================================  ==============
+================================================  ===================
+strip, 0.0745 W on the site grid by H - 771.12    204.00 x 941.22 um
+strip area, 5.0% of the L                         192,009 um^2
+upper arm width, W - 204.00                       2,535.84 um
+L area                                            3,654,505 um^2
+core lost, 204.00 x 926.10 um                     188,924 um^2
+core area, revision B                             3,598,240 um^2
+free area, core area less M                       2,298,444 um^2
+loss of free area, 188,924 / 2,487,368            7.6%
+expected utilization, 1,216,432 / 2,298,444       52.9%
+================================================  ===================
 
-The requirements quote 11% less free area and 55% utilization. Those figures
-hold only when the strip is 11% of the free area, that is when the free area
-is 0.05 / 0.11 of the L. With 1.30 mm^2 of macros that means an L of 2.38
-mm^2 and 0.53 mm^2 of cells. This design has more cell area for its macros,
-so the loss is 8.5% and the utilization 53.6%. In general the utilization of
-revision B is 0.49 / (1 - 0.05 L / (L - M)). This specification takes the
-derived figure, reports it for each run, and holds revision B at or below
-55%.
+The requirements quote 11% less free area and 55% utilization. The strip
+would remove 11% of the free area only if the free area were 0.05 / 0.11 of
+the core. Here the macros leave 66% of the core free, so the loss is 7.6%
+and the expected utilization 52.9%. This specification takes the derived
+figure, reports it for each run, and holds revision B at or below 55%.
 
 9.3 Regions
 -----------
 
-The regions follow the data flow, as listed in the table below. Their sizes
-are redone from the first synthesis so that no region is over 65% local
-density at placement.
+The regions follow the data flow, as listed in the table below. No region
+may exceed 65% local density at placement.
 
 =====================  ===================================================
 Region                 Contents
@@ -546,78 +556,116 @@ they block Metal1 to Metal4. Metal5, which runs east to west, is the only
 signal layer over them. The crossbar therefore reaches the west column along
 the channels, and the broadcast to the lanes turns around the notch corner.
 Both buses are pipelined. Macros use the R0 and MX orientations only and sit
-on the manufacturing grid. Their halos are at least 20 um on each face that
-has pins or meets standard cells, and channel mouths are kept open with soft
-blockages. Pins and macros are placed by scripts that find objects by query.
+on the manufacturing grid. Pins and macros are placed by scripts that find
+objects by query.
+
+Every macro has a 20 um halo on each face. Each halo is also a hard placement
+blockage, because the global placer ignores halos. The mouth of every macro
+channel has a soft blockage that reaches 40 um into the channel and covers
+the halo in front of it. The RE buffers are a facing pair with a 60 um
+channel, placed just below the inner corner and set back 100 um from the
+notch edge of the core, which leaves the rotator and extractor between the
+sample pins and the buffers. The floorplan run reports the region sizes
+given in the table below.
+
+==============================================  ==========  ==========
+Item (um)                                       Revision A  Revision B
+==============================================  ==========  ==========
+west column width with its halo                 809.76      809.76
+lower arm width east of the column halo         828.96      828.96
+RE buffer halo to the notch edge of the core    80.32       80.32
+upper arm height, core                          926.10      926.10
+upper arm centre, between the macro halos       1,120.00    916.00
+north-east height above the east pair halo      349.54      349.54
+==============================================  ==========  ==========
 
 9.4 Bank column
 ---------------
 
 In each pair the MX bank lies below the R0 bank, with both pin edges facing
 the channel between them. The back faces of neighbouring pairs have no pins
-and are placed about 10 um apart. The column height is derived in the table
-below.
+and are placed three rows (11.34 um) apart. The three channels share the core
+height left by the banks and gaps, rounded down to whole rows, as derived in
+the table below.
 
 =================================================  ==========
 Item                                               um
 =================================================  ==========
-six banks, 6 x 191.34                              1,148.0
-three channels, 3 x 120                            360.0
-two back-to-back gaps, 2 x 10                      20.0
-stack                                              1,528.0
-H, both revisions                                  1,546.2
-left at the north and south edges together         18.1
+core height, 1,712.34 - 2 x 7.56                   1,697.22
+six banks, 6 x 191.34                              1,148.04
+two back-to-back gaps, 2 x 11.34                   22.68
+three channels, 3 x 173.88 (46 rows)               521.64
+stack                                              1,692.36
+left at the north edge of the column               4.86
 =================================================  ==========
 
-Revision B changes only the east edge of the upper arm. H and the column
-are the same in both outlines. A 120 um channel with 20 um halos keeps
-(120 - 40) / 3.78 = 21 rows for capture registers and update logic. With
-40 um between back-to-back banks the stack would be 1,588 um and would not
-fit. The column is 5 + 784.48 + 20 = 810 um wide, about 0.33 W.
+H is set by the utilization target of section 9.1, not by the column. The
+floorplan run stops if a channel would be narrower than 120 um, which with
+the banks and gaps needs 1,530.72 um of core height, or H of about 1,546 um.
+At H = 1,712.34 um the stack fits with about 166 um to spare, and the spare
+height goes to the channels. Each 173.88 um channel with 20 um halos keeps
+(173.88 - 40) / 3.78 = 35 rows for capture registers and update logic.
+H and the column are the same in both outlines, because revision B changes
+only the east edge of the upper arm. The column is 5.28 + 784.48 + 20 = 809.76 um
+wide with its halo, about 0.30 W.
 
-The stack sets a floor of about 1,538 um on H, with 5 um at each edge. At
-1.6:1 and 49% that floor is reached at 0.884 mm^2 of cells. If the placed
-cell area at RTL freeze is smaller, H is held at the floor and the
-utilization of revision A is derived and reported below 49%.
+Revision A must reach 49% utilization of its final cell area, by the
+definition of section 9.1. It is measured on the final database by
+``scripts/utilization.tcl``, which accepts 48.5% to 49.5% for revision A and
+checks revision B against the limit of section 9.2.
 
-The east pair takes 2 x 191.34 + 120 = 503 um of the 850 um of the upper
-arm. It spans x = 1,689 to 2,474 um in revision A and x = 1,505 to 2,290 um
-in revision B. In both it lies east of the lower arm's edge at 1,484 um.
-The floorplan run places the macros in both outlines and checks the halos,
-the channels and the global-route overflow.
+The east pair has the same channel width as the column, because a 121 um
+channel overflowed global routing at its west mouth once scan wiring and
+hold buffers were added. The pair takes 2 x 191.34 + 173.88 = 556.56 um of
+the 926.10 um of core height in the upper arm, from its foot at
+y = 778.68 um. It spans x = 1,949.76 to 2,734.24 um in revision A and
+x = 1,745.76 to 2,530.24 um in revision B. In both it lies east of the lower
+arm's edge at 1,644.00 um. The floorplan run places the macros for both
+outlines and stops if a macro leaves the core of either outline or the
+centre of the upper arm is narrower than 200 um.
 
 10 Power grid
 =============
 
 The block's grid uses Metal1, Metal5 and TopMetal1. TopMetal1 straps run
 north to south over the whole L and are the block's supply pins. They are
-10 um wide, VDD and VSS alternate 50 um apart, and each net repeats every
-100 um. Metal1 carries the cell rails (0.44 um wide), which connect to the
-TopMetal1 straps of their net through via stacks. Over each SRAM, two
-VDD and VSS pairs of Metal5 straps, 4 um wide, cross the macro's Metal4
-supply pins, which leaves about 90% of the Metal5 tracks over the banks for
-signals. The block has no TopMetal2 shape, because that layer belongs to the
-chip.
+4 um wide and placed in pairs, VSS to the west and VDD to the east with 5 um
+between them, and each net repeats every 60.48 um. The first VSS strap is
+centred at x = 25.28 um and the first VDD strap at x = 34.28 um. The pairs
+keep the 5 um spacing that the kit's TM2.bR rule sets for wide TopMetal2
+lines, although they are TopMetal1 and narrower than 5 um. Metal1 carries
+the cell rails (0.44 um wide), which connect to the TopMetal1 straps of
+their net through via stacks. Over each SRAM a VDD and VSS pair of Metal5
+straps, 2 um wide and 4 um apart, repeats every 40 um and crosses the
+macro's Metal4 supply pins. These straps cover a tenth of the Metal5 over
+the macros, and the rest is free for signals. The block has no TopMetal2
+shape, because that layer belongs to the chip.
 
 Static IR drop is at most 2.5% per rail, which is 27 mV at 1.08 V. Sign-off
-feeds the grid only where the assumed chip TopMetal2 grid crosses the block's
-straps, and that grid is given in "ntn_sync_engine: Integration Notes". The
-margins are derived in the table below from the sheet and via resistances of
-the kit's technology LEF.
+feeds the grid only where the assumed chip TopMetal2 grid crosses a
+TopMetal1 strap of the same net, and that grid is given in
+"ntn_sync_engine: Integration Notes", section 5. The margins are derived in
+the table below from the sheet and via resistances of the kit's technology
+LEF.
 
-==========================================================  ==========
-Item                                                        Value
-==========================================================  ==========
-TopVia2 array under one crossing, 25 cuts of 2.2 ohm        0.088 ohm
-TopMetal1 strap, 50 um to the nearest feed, 0.021 ohm/sq    0.105 ohm
-Metal1 rail, 100 um between straps, 0.135 ohm/sq            30.7 ohm
-current in 100 um of rail that drops 27 mV                  7.0 mA
-==========================================================  ==========
+=================================================================  ==========
+Item                                                               Value
+=================================================================  ==========
+TopVia2 array in a 4 x 10 um crossing, 10 cuts of 2.2 ohm          0.22 ohm
+TopMetal1 strap, 4 um, 50 um to the nearest feed, 0.021 ohm/sq     0.26 ohm
+Metal1 rail, 0.44 um, 60.48 um between straps, 0.135 ohm/sq        18.6 ohm
+current in 60.48 um of rail that drops 27 mV                       11.6 mA
+=================================================================  ==========
 
-A rail fed from both ends with its current drawn evenly drops I R / 8, which
-is where the 7.0 mA comes from. That is far more than the few cells on
-100 um of row can draw. The drop is set by the via stacks and the macro
-grid. Sign-off computes it from the activity of the workload run.
+The TopVia2 rules of the same LEF (0.9 um cuts, 1.06 um apart, 0.5 um
+enclosure) fit two cuts across the 4 um strap and five along the 10 um chip
+strap. A rail fed from both ends with its current drawn evenly drops
+I R / 8, which is where the 11.6 mA comes from. That is far more than the
+cells on 60.48 um of row can draw. The drop is set by the via stacks, the
+straps and the macro grid. The longest strap end beyond a feed is at the
+foot of the upper arm, where the VSS straps run about 96 um south of their
+first feed. Sign-off computes the drop from the activity of the workload
+run.
 
 11 Sample front end
 ===================

@@ -53,3 +53,39 @@ proc load_timing {mode} {
         error "constraints/$mode.sdc: warnings while reading"
     }
 }
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Plain fill only: the decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal2 is kept least crowded, since detailed routing slows most there
+proc set_routing_resources {} {
+    global signal_layers
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+    set_global_routing_layer_adjustment Metal1 0.65
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Routed detours can exceed the antenna ratio that the global route
+# predicted. Diodes go in with the fill taken out, and the router then
+# repairs only what changed.
+proc route_with_antenna_rounds {stage} {
+    global stage_dir fill_cells
+    detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
+    set round 0
+    while {[check_antennas -report_file $stage_dir/${stage}_antenna.rpt] > 0 && $round < 3} {
+        incr round
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        check_placement -verbose
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
+    }
+    puts "$stage: $round antenna rounds after detailed routing"
+}

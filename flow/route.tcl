@@ -90,13 +90,7 @@ puts "route: $soft_cells cells inside soft blockages"
 # =============================================================================
 # Global route
 # =============================================================================
-# Metal2 is kept least crowded, since detailed routing slows most there
-set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment Metal1 0.65
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_resources
 
 global_route -congestion_report_file $stage_dir/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -129,36 +123,13 @@ if {$global_wns < $setup_floor} {
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 
-# Plain fill only: the decap cells break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 
 # =============================================================================
 # Detailed route
 # =============================================================================
-detailed_route -output_drc $stage_dir/6_route_drc.rpt -verbose 1
+route_with_antenna_rounds 6_route
 
-# Routed detours can exceed the antenna ratio that the global route
-# predicted. Diodes go in with the fill taken out, and the router then
-# repairs only what changed.
-set antenna_round 0
-while {[check_antennas -report_file $stage_dir/6_antenna.rpt] > 0 && $antenna_round < 3} {
-    incr antenna_round
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    detailed_placement
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $stage_dir/6_route_drc.rpt -verbose 1
-}
-puts "route: $antenna_round antenna rounds after detailed routing"
-
-write_db  $stage_dir/6_route.odb
-write_db  $stage_dir/final.odb
-write_def $stage_dir/final.def
-
-# Extraction drops the router's patches, so it comes after the database
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef  $stage_dir/final.spef
-report_stage 6_route
+# Extracted timing is reported by the ECO stage, which reads this database
+write_db $stage_dir/6_route.odb
