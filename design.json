@@ -76,7 +76,8 @@
       "+test=reset_ahb +seed=2",
       "+test=reset_both +seed=3",
       "+test=reset_sweep",
-      "+test=continuous"
+      "+test=continuous",
+      "+test=short_capture"
     ],
     "timescale": "1ns/1ps"
   },

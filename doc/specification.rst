@@ -740,6 +740,9 @@ Run                     What it shows
                         transfer in the first cycle after release
 ``test=reset_both``     both resets together and overlapping from a random state
 ``test=reset_sweep``    each reset started in every cycle of a COMMIT handshake
+``test=continuous``     windows back to back with CONTROL.CONTINUOUS set
+``test=short_capture``  captures cut by a frame strobe and by an eleventh
+                        subframe strobe, each dropped without a search
 ======================  ========================================================
 
 The workload run prints ``FIGURE search_cycles N``, ``FIGURE lanes N`` and

@@ -42,9 +42,9 @@ step units_ctrl   env BUILD="$build_path/ci_units" sh tests/units/run_control.sh
 step proof        env BUILD="$build_path" bash formal/run.sh
 
 # =============================================================================
-# Sign-off on the sources: lock, design, bench and mutants
+# Sign-off on the sources: lock, design, bench, mutants and coverage
 # =============================================================================
-step signoff_function signoff run $config --only lock,design,bench,mutants --out "$build/signoff/ci_function"
+step signoff_function signoff run $config --only lock,design,bench,mutants,coverage --out "$build/signoff/ci_function"
 
 # =============================================================================
 # Flow through placement, its own check, and the early sign-off

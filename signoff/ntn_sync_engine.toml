@@ -108,3 +108,55 @@ from   = ["report_flags", "report_cycles", "report_capture", "report_peak_cell",
           "registers.report_peak_ramp", "report_peak_metric", "report_nco_frequency", "report_nco_rate",
           "report_gnss_tag"]
 reason = "report fields held under the report handshake, taken on the pulse of the report toggle's synchronizer"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+# The magnitude bounds below follow from the 12-bit rotator output. An RE is at
+# most 23,176 (128 bins of at most 2,897, divided by 16), the broadcast at most
+# 725, a ZC table entry at most 7.62 and a ramp coefficient at most 129.2 / 256,
+# so an update is at most 5,760 in each part.
+[[coverage.exclude]]
+module = "search_controller"
+text   = ["assign limited_i = (rounded_i > 12'sd1023)", "assign limited_q = (rounded_q > 12'sd1023)"]
+reason = "an RE rounds to at most 725 in magnitude, so the limit at 1,023 never acts"
+
+[[coverage.exclude]]
+module = "ramp_rotator"
+text   = ["assign limited = (rounded > 17'sd32767)"]
+reason = "an update is at most 5,760 in magnitude, so neither 16-bit limit acts"
+
+[[coverage.exclude]]
+module = "accumulator_bank"
+text   = ["if (total > 17'sd32767) begin", "end else if (total < -17'sd32768) begin"]
+reason = "a field sums at most four updates of one window, the first of which overwrites, so it stays under 23,100 and neither 16-bit limit acts"
+
+[[coverage.exclude]]
+module = "ramp_rotator"
+text   = ["2'd1 : begin", "default : begin"]
+reason = "rotated_pair gets first_turns 0 for the low pair and 2 x dft_shift mod 4 for the high pair, so its first case only sees 0 and 2. The texts also match the same items of the second case, which every shift reaches"
+
+[[coverage.exclude]]
+module = "correlator_lane"
+text   = ["default : zc_entry = 14'h0;"]
+reason = "the ZC phase stays below 131 and phases 66 to 130 fold to 131 - phase, so every table index from 0 to 65 has its own item"
+
+[[coverage.exclude]]
+module = "sine_cosine_table"
+text   = ["default : quarter_sine = 11'd0;"]
+reason = "folded_sine passes angle[7:0] or 256 minus it, so every index from 0 to 256 has its own item"
+
+[[coverage.exclude]]
+module = "doppler_predictor"
+text   = ["default: word_a = 32'd0;", "default: word_b = 32'd0;"]
+reason = "the instruction register is loaded only from the microcode, which names operand codes A 0 to 25 and B 0 to 22 and puts 0 in write, normalize and finish words"
+
+[[coverage.exclude]]
+module = "capture_sequencer"
+text   = ["default: begin"]
+reason = "window_state is only assigned WINDOW_IDLE, WINDOW_ACTIVE and WINDOW_FINISH, so its fourth code never occurs"
+
+[[coverage.exclude]]
+module = "capture_sequencer"
+text   = ["if (cycle_count != CYCLES_LIMIT) begin", "write_mark <= (cycle_count == CYCLES_LIMIT)"]
+reason = "the count restarts at each complete capture and stops at search_done, which ends a fixed schedule of at most 16,727 cycles after the extractor's last RE, so it never reaches 65,535"

@@ -58,6 +58,7 @@ module ntn_sync_engine_tb;
   logic        timer_subframe_strobe = 1'b0;
   logic        gnss_epoch_strobe     = 1'b0;
   logic [23:0] gnss_time_tag         = '0;
+  logic        test_mode             = 1'b0;
   logic [7:0]  scan_out;
 
   ntn_sync_engine dut (
@@ -90,7 +91,7 @@ module ntn_sync_engine_tb;
     .gnss_epoch_strobe     (gnss_epoch_strobe),
     .gnss_time_tag         (gnss_time_tag),
     .scan_en               (1'b0),
-    .test_mode             (1'b0),
+    .test_mode             (test_mode),
     .scan_in               (8'h00),
     .scan_out              (scan_out)
   );
@@ -404,12 +405,16 @@ module ntn_sync_engine_tb;
     return 12'(random_range(-1200, 1200));
   endfunction
 
+  function automatic logic [11:0] full_scale_sample();
+    return 12'(random_range(-2048, 2047));
+  endfunction
+
   // One compressed frame: short subframes 0 to 7, subframe 8 long enough for the
   // prediction, then subframe 9 with its samples. The next frame strobe ends it.
   longint sf8_strobe_cycle = 0;
   longint last_sample_cycle = 0;
 
-  task automatic own_frame(int spacing = 16, int sample_total = SUBFRAME9_SAMPLES);
+  task automatic own_frame(int spacing = 16, int sample_total = SUBFRAME9_SAMPLES, bit full_scale = 1'b0);
     longint start;
     longint sf9;
     int     gap;
@@ -431,7 +436,10 @@ module ntn_sync_engine_tb;
       // another process may own the sample port after a reset
       if (!hold_samples && rst_n && samples.edges_since_release() >= 3 &&
           clk_cycle + 1 - samples.last_accept_cycle >= 16) begin
-        samples.drive_now(random_sample(), random_sample());
+        if (full_scale)
+          samples.drive_now(full_scale_sample(), full_scale_sample());
+        else
+          samples.drive_now(random_sample(), random_sample());
         track_sample();
         @(negedge clk);
         samples.idle_now();
@@ -984,7 +992,100 @@ module ntn_sync_engine_tb;
     ahb.expect_read(GNSS_TAG, 24'h00_2345, 32'hFF_FFFF);
     reg_write(CMD, CMD_STOP);
     wait_status(1 << ST_RUNNING, 0, 10, "STOP");
+
+    // full-scale samples through the first loaded words, phase still 0 before them
+    reset_stream_tracking();
+    samples.zero_phase = 1'b0;
+    samples.history.delete();
+    samples.keep_history = 1'b1;
+    own_frame(16, SUBFRAME9_SAMPLES, 1'b1);
+    clk_wait(16);
+    samples.keep_history = 1'b0;
+    check_rotation();
   endtask
+
+  // Every kept sample against the exact rotation by phi, clipped to 12 bits. The
+  // table's 10-bit phase and 2,047 amplitude leave at most 11 LSB of error at full scale.
+  localparam int ROTATION_TOLERANCE = 12;
+
+  task automatic check_rotation();
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [31:0] rate;
+    logic [47:0] phase;
+    logic [47:0] frequency;
+    logic [47:0] step;
+    int          clipped;
+    int          errors;
+    int          worst;
+
+    reg_read(NCO_FREQ_HI, high);
+    reg_read(NCO_FREQ_LO, low);
+    reg_read(NCO_RATE, rate);
+    frequency = {high, low[15:0]};
+    step = {{24{rate[23]}}, rate[23:0]};
+    if (frequency == 0)
+      fail("full-scale frame: no prediction loaded, the rotation is not tested");
+    if (samples.history.size() != SUBFRAME9_SAMPLES)
+      fail($sformatf("full-scale frame: %0d samples kept, expected %0d", samples.history.size(), SUBFRAME9_SAMPLES));
+
+    phase = '0;
+    clipped = 0;
+    errors = 0;
+    worst = 0;
+    foreach (samples.history[index]) begin
+      real angle;
+      real ideal_i;
+      real ideal_q;
+      int  in_i;
+      int  in_q;
+      int  error_i;
+      int  error_q;
+      in_i = int'($signed(samples.history[index][47:36]));
+      in_q = int'($signed(samples.history[index][35:24]));
+      angle = 2.0 * 3.141592653589793 * real'(phase) / 281474976710656.0;
+      ideal_i = real'(in_i) * $cos(angle) - real'(in_q) * $sin(angle);
+      ideal_q = real'(in_i) * $sin(angle) + real'(in_q) * $cos(angle);
+      if (ideal_i > 2047.0 || ideal_i < -2048.0 || ideal_q > 2047.0 || ideal_q < -2048.0)
+        clipped++;
+      error_i = int'($signed(samples.history[index][23:12])) - $rtoi(clip_sample(ideal_i));
+      error_q = int'($signed(samples.history[index][11:0])) - $rtoi(clip_sample(ideal_q));
+      if (error_i < 0)
+        error_i = -error_i;
+      if (error_q < 0)
+        error_q = -error_q;
+      if (error_i > worst)
+        worst = error_i;
+      if (error_q > worst)
+        worst = error_q;
+      if (error_i > ROTATION_TOLERANCE || error_q > ROTATION_TOLERANCE) begin
+        errors++;
+        if (errors <= 8)
+          fail($sformatf("full-scale sample %0d: in (%0d, %0d) out (%0d, %0d), exact rotation (%0.1f, %0.1f)",
+                         index, in_i, in_q, $signed(samples.history[index][23:12]),
+                         $signed(samples.history[index][11:0]), ideal_i, ideal_q));
+      end
+
+      // the words are loaded with sample 0, before its phase update
+      phase += frequency;
+      frequency += step;
+    end
+    note($sformatf("full-scale frame: %0d samples beyond 12 bits after rotation, worst error %0d LSB",
+                   clipped, worst));
+    if (clipped < 50)
+      fail($sformatf("full-scale frame: only %0d samples reach the output limits", clipped));
+  endtask
+
+  // rounded to the nearest integer, then limited to 12 bits
+  function automatic real clip_sample(real value);
+    real rounded;
+    rounded = $floor(value + 0.5);
+    if (rounded > 2047.0)
+      return 2047.0;
+    if (rounded < -2048.0)
+      return -2048.0;
+    return rounded;
+  endfunction
 
   // -------------------------------------------------------------------------
   // continuous
@@ -1039,6 +1140,58 @@ module ntn_sync_engine_tb;
     join
     if (completion_count != 16)
       fail($sformatf("continuous: %0d completion records, expected 16", completion_count));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // short_capture
+  // -------------------------------------------------------------------------
+
+  localparam int SHORT_SAMPLES = 900;
+
+  // A subframe 9 cut short by the next frame strobe, then one cut by a further
+  // subframe strobe. Each capture is discarded with its window. The first cut comes
+  // after a complete capture 0, so the capture after it shows that the window restarted.
+  task automatic run_short_capture();
+    int     first;
+    longint cut_cycle;
+
+    write_staged_set(0);
+    commit_and_wait("short_capture setup");
+    epoch_at(clk_cycle + 4, 24'h00_0600);
+    wait_status(1 << ST_TIME_VALID, 1 << ST_TIME_VALID, 10, "short_capture, TIME_VALID");
+    reg_write(CMD, CMD_START);
+    wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, "short_capture, START");
+    reset_stream_tracking();
+    samples.zero_phase = 1'b0;
+    first = completions.size();
+
+    // capture 0, then capture 1 cut by the frame strobe of the next own_frame
+    own_frame();
+    own_frame(16, SHORT_SAMPLES);
+
+    // capture 0 of a new window, then capture 1 cut by an eleventh subframe strobe
+    own_frame();
+    own_frame(16, SHORT_SAMPLES);
+    cut_cycle = clk_cycle + 2;
+    if (cut_cycle < last_sample_cycle + 16)
+      cut_cycle = last_sample_cycle + 16;
+    strobe_at(cut_cycle, 1'b0);
+
+    // a record of a cut capture would come within the search bound
+    clk_wait(search_budget() + 100);
+    if (completions.size() - first != 2) begin
+      fail($sformatf("short_capture: %0d completion records, expected 2 from the complete captures",
+                     completions.size() - first));
+    end else begin
+      for (int index = first; index < completions.size(); index++)
+        if (completions[index].capture != 0)
+          fail($sformatf("short_capture: complete capture %0d has index %0d, expected 0 after a cut",
+                         index - first, completions[index].capture));
+    end
+    ahb.expect_read(STATUS, 1 << ST_RUNNING, (1 << ST_RUNNING) | (1 << ST_SEARCHING));
+    reg_write(CMD, CMD_STOP);
+    wait_status(1 << ST_RUNNING, 0, 10, "short_capture, STOP");
+    close_frame();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1927,6 +2080,35 @@ module ntn_sync_engine_tb;
       join
       close_frame();
     end
+
+    test_mode_release();
+  endtask
+
+  // With test_mode at 1 the reset synchronizer is bypassed, so a sample at the first
+  // edge after rst_n rises is taken. scan_en stays 0.
+  task automatic test_mode_release();
+    longint received_before;
+    hold_samples = 1'b1;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    clk_wait(16);
+    @(negedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    samples.release_cycle = clk_cycle;
+    samples.synchronizer_bypassed = 1'b1;
+    samples.zero_phase = 1'b1;
+    received_before = samples.received_count;
+    samples.drive_now(random_sample(), random_sample());
+    @(negedge clk);
+    samples.idle_now();
+    clk_wait(SAMPLE_LATENCY + 2);
+    if (samples.received_count != received_before + 1)
+      fail("test mode: the sample at the first edge after rst_n did not leave");
+    test_mode = 1'b0;
+    samples.synchronizer_bypassed = 1'b0;
+    hold_samples = 1'b0;
+    wait_status(1 << ST_CLK_RESET, 0, 20, "test mode release");
   endtask
 
   // hresetn alone: asserted at any time, released at a falling edge of hclk, with a
@@ -2336,14 +2518,15 @@ module ntn_sync_engine_tb;
 
   function automatic int index_of_run(string name);
     case (name)
-      "ahb":          return 1;
-      "commit_sweep": return 2;
-      "result_port":  return 3;
-      "reset_clk":    return 4;
-      "reset_ahb":    return 5;
-      "reset_both":   return 6;
-      "reset_sweep":  return 7;
-      default:        return 0;
+      "ahb":           return 1;
+      "commit_sweep":  return 2;
+      "result_port":   return 3;
+      "reset_clk":     return 4;
+      "reset_ahb":     return 5;
+      "reset_both":    return 6;
+      "reset_sweep":   return 7;
+      "short_capture": return 8;
+      default:         return 0;
     endcase
   endfunction
 
@@ -2416,6 +2599,14 @@ module ntn_sync_engine_tb;
     @(run_event);
     if (run_index == 7) begin
       run_reset_sweep();
+      -> finish_event;
+    end
+  end
+
+  initial begin
+    @(run_event);
+    if (run_index == 8) begin
+      run_short_capture();
       -> finish_event;
     end
   end

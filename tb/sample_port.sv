@@ -45,6 +45,13 @@ module sample_port (
   bit          zero_phase = 1'b0;
   logic [23:0] zero_phase_table[logic [23:0]];
 
+  // While set, every output is kept with its input as {in_i, in_q, out_i, out_q}
+  bit          keep_history = 1'b0;
+  logic [47:0] history[$];
+
+  // In test mode rst_n bypasses the synchronizer, so the first edge takes samples
+  bit          synchronizer_bypassed = 1'b0;
+
   logic [11:0] last_out_i = '0;
   logic [11:0] last_out_q = '0;
 
@@ -71,7 +78,7 @@ module sample_port (
   function automatic void drive_now(logic [11:0] in_i, logic [11:0] in_q, logic checked = 1'b0,
                                     logic [11:0] expected_i = '0, logic [11:0] expected_q = '0);
     pending_t item;
-    if (!rst_n || edges_since_release() + 1 < FIRST_ACCEPT)
+    if (!rst_n || edges_since_release() + 1 < (synchronizer_bypassed ? 1 : FIRST_ACCEPT))
       fail("bench drove a sample that the engine may refuse");
     if (clk_cycle + 1 - last_accept_cycle < MIN_SPACING)
       fail("bench drove samples closer than 16 cycles");
@@ -138,6 +145,8 @@ module sample_port (
           end
           if (zero_phase)
             check_zero_phase(item.in_i, item.in_q);
+          if (keep_history)
+            history.push_back({item.in_i, item.in_q, sample_out_i, sample_out_q});
         end
       end else begin
         if (sample_out_valid !== 1'b0)
