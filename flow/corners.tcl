@@ -44,3 +44,32 @@ proc report_stage {stage} {
                   [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
     }
 }
+
+# =============================================================================
+# Parasitics by corner
+# =============================================================================
+# The kit's extraction rules are nominal only. Sign-off spreads them over the
+# corners by scaling every capacitance, so the flow times the same copies.
+set capacitance_scale [dict create slow 1.12 typical 1.0 fast 0.88]
+
+proc write_corner_spef {spef corner output} {
+    global capacitance_scale
+    set stream [open $spef r]
+    set text [read $stream]
+    close $stream
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        error "$spef: no *C_UNIT 1 PF line to scale"
+    }
+    set scale [dict get $capacitance_scale $corner]
+    set stream [open $output w]
+    puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $stream
+}
+
+proc read_corner_parasitics {spef} {
+    foreach corner {slow fast} {
+        set copy [file rootname $spef]_$corner.spef
+        write_corner_spef $spef $corner $copy
+        read_spef -corner $corner $copy
+    }
+}

@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 # =============================================================================
 # Extracted timing before the repair
 # =============================================================================
-# Extracted values reach timing only through a SPEF that is read back
+# Extracted values reach timing only through a SPEF that is read back,
+# one copy for each corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_route.spef
-read_spef  $stage_dir/6_route.spef
+read_corner_parasitics $stage_dir/6_route.spef
 report_stage 7_eco_before
 
 set slow_setup [sta::worst_slack -max -corner slow]
@@ -32,7 +33,7 @@ puts [format "eco: before repair, %d slew, cap and fanout violations" $electrica
 # =============================================================================
 # Only the repaired cells may move. Every other cell is locked through
 # legalisation, so that its routed wires stay valid.
-set hold_margin 0.03
+set hold_margin 0.05
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -103,5 +104,5 @@ write_def $stage_dir/final.def
 # Extraction drops the router's patches, so it comes after the database
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/final.spef
-read_spef  $stage_dir/final.spef
+read_corner_parasitics $stage_dir/final.spef
 report_stage 7_eco

@@ -108,10 +108,12 @@ if {$view in {slow typical fast}} {
         read_liberty $lib
     }
 
-    # The kit's rules hold a single RC corner. Extraction leaves every net
-    # unannotated for timing in this OpenROAD, so the SPEF is read back.
+    # Extraction leaves every net unannotated for timing in this OpenROAD,
+    # so the corner's scaled SPEF is read back
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views_dir/${top}_$view.spef
+    write_spef $views_dir/${top}_nominal_$view.spef
+    write_corner_spef $views_dir/${top}_nominal_$view.spef $view $views_dir/${top}_$view.spef
+    file delete $views_dir/${top}_nominal_$view.spef
     read_spef  $views_dir/${top}_$view.spef
 
     # The chip drives the clock pins with its own tree, so the clock ports
