@@ -154,4 +154,8 @@ block_region notch $notch_x 0 $east_edge $notch_y
 source [file dirname [info script]]/macro_place.tcl
 source [file dirname [info script]]/pin_place.tcl
 
+# Rows stop at the halos. A row under a macro would carry a Metal1 rail
+# into the SRAM's own Metal1, which LVS of the trial layout found.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
 write_db $stage_dir/1_floorplan.odb

@@ -266,6 +266,30 @@ foreach row [$block getRows] {
         miss "row [$row getName] enters the notch"
     }
 }
+# Rows under a macro would carry Metal1 rails into its own Metal1
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_insts $inst
+    }
+}
+set covered_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $macro_insts {
+        set macro [$inst getBBox]
+        if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+            incr covered_rows
+            if {$covered_rows <= 3} {
+                miss "row [$row getName] runs under [$inst getName]"
+            }
+            break
+        }
+    }
+}
+if {$covered_rows > 3} {
+    miss "[expr {$covered_rows - 3}] more rows run under macros"
+}
 note "[llength $cells] placed cells checked against notch and halos"
 
 # =============================================================================

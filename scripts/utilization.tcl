@@ -47,11 +47,13 @@ set height     [expr {[$die dy] / double($dbu)}]
 set die_area   [polygon_area [$block getDieAreaPolygon]]
 set core_shape [polygon_area [$block getCoreAreaPolygon]]
 
-set core_area 0.0
+# Rows are cut around the macros, so the core is the outline's polygon
+set core_area $core_shape
+set row_area  0.0
 set rows      0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set core_area [expr {$core_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
     incr rows
 }
 
@@ -92,7 +94,8 @@ foreach net [$block getNets] {
 set free_area [expr {$core_area - $macro_area}]
 puts [format "utilization: die bounding box    W %10.2f um   H %10.2f um" $width $height]
 puts [format "utilization: die area            %12.0f um2" $die_area]
-puts [format "utilization: core area, %3d rows %12.0f um2" $rows $core_area]
+puts [format "utilization: core area           %12.0f um2" $core_area]
+puts [format "utilization: row area, %3d rows  %12.0f um2" $rows $row_area]
 puts [format "utilization: macro area, %2d      %12.0f um2" $macros $macro_area]
 puts [format "utilization: free area           %12.0f um2" $free_area]
 puts [format "utilization: cell area, %6d   %12.0f um2" $cells $cell_area]
@@ -104,10 +107,6 @@ if {!$routed} {
     verdict 0 "$database holds no routed wire"
 }
 
-# Rows cut around the macros would subtract the macros twice
-if {abs($core_area - $core_shape) > 1e-4 * $core_shape} {
-    verdict 0 [format "rows cover %.0f um2 of the %.0f um2 core outline" $core_area $core_shape]
-}
 
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {$revision eq "a"} {
