@@ -98,7 +98,11 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 # final.odb, final.def and final.spef over the routing stage's copies
 eco: $(LAYOUT_DIR)/7_eco.odb
 
-$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.odb flow/eco.tcl flow/corners.tcl
+$(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl
+	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/6_extract.log
+	@test -f $@
+
+$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 	@test -f $(LAYOUT_DIR)/7_eco.odb
 

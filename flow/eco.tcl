@@ -14,16 +14,10 @@ set block [ord::get_db_block]
 # =============================================================================
 # Extracted timing before the repair
 # =============================================================================
-# Extracted values reach timing only through a SPEF that is read back,
-# one copy for each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_route.spef
+# One scaled copy of the routed database's SPEF for each corner
 read_corner_parasitics $stage_dir/6_route.spef
 report_stage 7_eco_before
 
-set slow_setup [sta::worst_slack -max -corner slow]
-set slow_hold  [sta::worst_slack -min -corner slow]
-set fast_hold  [sta::worst_slack -min -corner fast]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                       + [sta::max_fanout_violation_count]}]
 puts [format "eco: before repair, %d slew, cap and fanout violations" $electrical]

@@ -1,0 +1,12 @@
+# -----------------------------------------------------------------------------
+# extract.tcl : parasitics of the routed database
+# -----------------------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+
+# Extraction drops the router's patches from the wires in memory, and a
+# detailed route of that database then stops on non-orthogonal wires
+# (DRT-1010). The ECO stage therefore reads this SPEF from a session of its
+# own.
+read_db $stage_dir/6_route.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/6_route.spef
