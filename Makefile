@@ -12,9 +12,9 @@ BUILD        ?= build
 TIMING_DRIVEN ?= 1
 PICTURE      ?= doc/layout_place.png
 
-# Cell area in um2 that the outline is sized for once frozen; empty takes
-# the synthesized netlist's own area
-CELL_AREA_UM2 ?=
+# Cell area in um2 that the outline is sized for. It was frozen with the RTL
+# at the synthesized area of the frozen netlist (W 2739.84 um, H 1712.34 um).
+CELL_AREA_UM2 ?= 935717
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk

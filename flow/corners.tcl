@@ -73,3 +73,61 @@ proc read_corner_parasitics {spef} {
         read_spef -corner $corner $copy
     }
 }
+
+# Wire estimates at global route follow sign-off's extraction: the cut
+# resistances of the technology LEF, ten times the platform's, and the same
+# capacitance spread by corner
+proc cut_resistances {} {
+    global tech_lef
+    set stream [open $tech_lef r]
+    set found {}
+    set layer ""
+    set cut 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    close $stream
+    return $found
+}
+
+proc set_corner_rc {} {
+    global platform
+    set ::cut_ohms [cut_resistances]
+    rename set_layer_rc platform_set_layer_rc
+    rename set_wire_rc  platform_set_wire_rc
+    proc set_layer_rc {args} {
+        global capacitance_scale
+        set options [dict create {*}$args]
+        if {[dict exists $options -via]} {
+            dict set options -resistance [expr {[dict get $::cut_ohms [dict get $options -via]] * 1e-3}]
+        }
+        foreach corner {slow fast} {
+            set scaled $options
+            if {[dict exists $options -capacitance]} {
+                dict set scaled -capacitance [expr {[dict get $options -capacitance] * [dict get $capacitance_scale $corner]}]
+            }
+            platform_set_layer_rc {*}$scaled -corner $corner
+        }
+    }
+    proc set_wire_rc {args} {
+        global capacitance_scale
+        set kind [lindex $args 0]
+        set options [dict create {*}[lrange $args 1 end]]
+        foreach corner {slow fast} {
+            set scaled $options
+            dict set scaled -capacitance [expr {[dict get $options -capacitance] * [dict get $capacitance_scale $corner]}]
+            platform_set_wire_rc $kind {*}$scaled -corner $corner
+        }
+    }
+    source $platform/setRC.tcl
+    rename set_layer_rc {}
+    rename set_wire_rc  {}
+    rename platform_set_layer_rc set_layer_rc
+    rename platform_set_wire_rc  set_wire_rc
+}

@@ -8,6 +8,7 @@ read_db $stage_dir/5_cts.odb
 read_corners
 set ::clock_tree_built 1
 load_func_timing
+set_corner_rc
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -101,7 +102,7 @@ report_stage 6_global_before_repair
 # global-route parasitics and the changed nets rerouted
 set hold_margin 0.05
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_repair.rpt
