@@ -18,4 +18,21 @@ place_1     5c3d1df   placement  +0.470      0.000   -0.564  \-        \-   1,13
 place_2     2ffddde   placement  +0.031      0.000   -0.561  \-        \-   1,140,218         place_2.rst
 route_1     (trial)   routed     -1.246      -6.095  -0.055  0         0    1,203,400         route_1.rst
 route_2     7ca89a1   global rt  +0.012 cts  0.000   +0.050  3         \-   \-                route_2.rst
+signoff_0   (trial)   sign-off   -2.079      -21.72  -0.020  0         0    1,204,400         signoff_0.rst
+route_3 A   f12e890   routed     -1.240      -4.856  -0.156  0         0    1,211,486         route_3.rst
+route_3 B   f12e890   routed     \-          \-      \-      0         0    1,209,827         route_3.rst
+signoff_1   526f406   sign-off   -1.240      -4.079  -0.156  0         0    1,211,486         signoff_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
+
+The setup and hold figures of route_3 A are the flow's, on the extracted
+parasitics scaled as sign-off scales them. Those of signoff_0 and signoff_1
+are sign-off's. Revision B was not extracted by the flow, since its ECO
+stage stopped before extraction.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``4c9dda1``, after the crossings check of run
+``signoff_0`` called for a register on STATUS.SEARCHING. The outline was
+frozen with it at 935,717 um^2 of synthesized cells (W 2739.84 um,
+H 1712.34 um). Runs route_3 and later use that netlist.
