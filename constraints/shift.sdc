@@ -79,3 +79,8 @@ set_false_path -hold -from $clk_registers  -to [get_clocks hclk]
 set_max_delay 8.14 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
 # The receiving synchronizer or handshake ignores hold between the clocks
 set_false_path -hold -from $hclk_registers -to [get_clocks clk]
+
+# Each reset also enters the other domain through a synchronizer, as in
+# functional mode
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports rst_n]   -to [get_clocks hclk]

@@ -180,13 +180,31 @@ because route_1 has no stitched chains. It took 60 s.
         accumulator_bank_props.sv:136.17-136.126 step 8
    own-checks: FAIL (failed: utilization scan-sim)
 
-4 Open points
-=============
+4 Final revision A database
+===========================
 
-No target writes ``$(LAYOUT_DIR)/final.v`` yet. The views target must write
-it there, or ``FINAL_NETLIST`` must be set to the netlist that target writes.
-The scan shift simulation was not seen on a routed netlist, and the
-utilization was not seen passing revision A or on a revision B outline.
+``make own-checks REVISION=a`` on the routed revision A database of run
+``route_3`` at commit ``cad009e``, with ``final.v`` written by ``make
+views``, passed every script.
+
+.. code-block:: text
+
+   check_gds_layers: PASS (TopMetal2 shapes 0, TopMetal1 shapes 11309, top cell ntn_sync_engine)
+   utilization: PASS (48.71 %, revision a limit 48.5 to 49.5 %)
+   reset_xcheck: PASS (603 checks of 10 ports, 0 unknown, from 1.0 ns to 400 clk cycles after release, probes answered, final.v, 30 s)
+   scan_shift: chain 0 on  clk, length 1203, 257 bits checked, 0 mismatches
+   scan_shift: chain 7 on hclk, length 688, 772 bits checked, 0 mismatches
+   scan_shift: PASS
+   PASS accumulator_bank proof
+   own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof)
+
+The floorplan check now also fails on a row under a macro. On the placed
+database of run ``route_2``, whose rows ran under every SRAM, it reported
+360 such rows and failed. Utilization now takes the core outline's polygon,
+because the rows are cut at the halos.
+
+5 Open points
+=============
 
 ``scripts/check_floorplan.tcl`` passes any revision A utilization up to
 49.0%, while ``utilization.tcl`` also fails under 48.5%. "ntn_sync_engine:
