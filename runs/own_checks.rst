@@ -206,10 +206,9 @@ because the rows are cut at the halos.
 5 Open points
 =============
 
-``scripts/check_floorplan.tcl`` passes any revision A utilization up to
-49.0%, while ``utilization.tcl`` also fails under 48.5%. "ntn_sync_engine:
-Specification", section 9.4, allows revision A under 49% when H is held at
-the floor set by the bank column, so one of the two limits must change if
-that case arises. ``check_floorplan.tcl`` stops with a Tcl error
+``scripts/check_floorplan.tcl`` checks the placed database against at most
+49.0% in revision A, where cells are still to be added by the tree and
+repair, while ``utilization.tcl`` holds the final database to 48.5 to 49.5%.
+``check_floorplan.tcl`` stops with a Tcl error
 (``getShapes`` on a ``dbWire``) when it reaches the wiring check of a routed
 database, so it runs on placed databases only.
