@@ -95,25 +95,39 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 	@test -f $@
 
 # The ECO stage repairs extracted timing on the routed database and writes
-# final.odb, final.def and final.spef over the routing stage's copies
-eco: $(LAYOUT_DIR)/7_eco.odb
+# final.odb, final.def and final.spef. Its incremental detailed route does
+# not converge yet (DRT-0206), so by default the routing stage's database is
+# taken as final, and ECO=1 runs the stage.
+ECO ?= 0
 
 $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/6_extract.log
 	@test -f $@
 
+ifeq ($(ECO),1)
+eco: $(LAYOUT_DIR)/7_eco.odb
+
 $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 	@test -f $(LAYOUT_DIR)/7_eco.odb
+else
+eco: $(LAYOUT_DIR)/final.odb
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.odb scripts/write_def.tcl
+	cp $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/final.odb
+	DATABASE=$(LAYOUT_DIR)/final.odb DEF=$(LAYOUT_DIR)/final.def $(OPENROAD) scripts/write_def.tcl \
+	    2>&1 | tee $(LAYOUT_DIR)/final_def.log
+	@test -f $(LAYOUT_DIR)/final.def
+endif
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
 	    2>&1 | tee $(LAYOUT_DIR)/final_gds.log
 	@test -f $@
 
-final: $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
+final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 
 # =============================================================================
 # Hand-off views
