@@ -22,6 +22,8 @@ signoff_0   (trial)   sign-off   -2.079      -21.72  -0.020  0         0    1,20
 route_3 A   f12e890   routed     -1.240      -4.856  -0.156  0         0    1,211,486         route_3.rst
 route_3 B   f12e890   routed     \-          \-      \-      0         0    1,209,827         route_3.rst
 signoff_1   526f406   sign-off   -1.240      -4.079  -0.156  0         0    1,211,486         signoff_1.rst
+signoff_b1  526f406   sign-off   -1.402      -4.867  -0.797  0         0    1,209,827         signoff_1.rst
+route_4 A   dab2dda   routed     -1.478      -2.960  -0.089  0         0    \-                route_4.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
