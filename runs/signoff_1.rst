@@ -64,3 +64,25 @@ passing.
 The port registers of clk spread from 2.74 to about 4.0 ns of arrival, so
 their budgets at the ports do not follow one mean. The tree needs the port
 registers balanced among themselves, which is the next clock tree change.
+
+4 Revision B
+============
+
+Run ``signoff_b1`` read the routed revision B database of run ``route_3``
+on the same commit, with the shift-mode exception not yet in place. Its
+misses are of the same classes as revision A's, and its port-register skew
+passes.
+
+.. code-block:: text
+
+   OPEN  electrical   slow: 73 slew pins, worst _086268_/C 5.51 ns; 29 capacitance pins, worst 461.2 fF
+   OPEN  slack        setup/func/slow -1.4023 ns, 29 of 18921 endpoints
+                      hold/func/fast -0.035781 ns, _063684_/Q to _060794_/SCD
+                      hold/shift/slow -0.79731 ns, hresetn to _113794_/D (exception added since)
+   items all pass (stale pending row only): structure, placement, crossings,
+         equiv, parasitics, corners, antenna, grid, routing, power, clocks,
+         lvs, macros, ir
+   PASS  lock, design, size, bench, constrained, exceptions, sdc, coverage
+
+Gate-level simulation, rtl, mutants and DRC of revision B had not finished
+when this record was written.
