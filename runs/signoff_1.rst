@@ -84,5 +84,9 @@ passes.
          lvs, macros, ir
    PASS  lock, design, size, bench, constrained, exceptions, sdc, coverage
 
-Gate-level simulation, rtl, mutants and DRC of revision B had not finished
-when this record was written.
+Gate-level simulation and rtl of revision B pass. Its DRC found 3 M1.e
+markers (0.22 um Metal1 space next to a wide line) at y = 600.00 um, at
+x = 1151.52, 1174.36 and 1519.07 um along the lower RE buffer's pin edge,
+where revision A is clean. Their cause has not been read yet, and they stand
+in the pending list. The mutant check of revision B had not finished when
+this record was written.
