@@ -281,11 +281,16 @@ signoff-revision:
 	if [ -n "$$failed" ]; then echo "signoff-revision $(REVISION): FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff-revision $(REVISION): PASS"
 
+# The two revisions share only the netlist, so they run side by side, each
+# with THREADS threads and its own log.
 signoff:
 	@failed=""; \
 	$(MAKE) synth || failed="$$failed synth"; \
-	$(MAKE) signoff-revision REVISION=a || failed="$$failed a"; \
-	$(MAKE) signoff-revision REVISION=b || failed="$$failed b"; \
+	$(MAKE) signoff-revision REVISION=a >$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) signoff-revision REVISION=b >$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	wait $$revision_a || failed="$$failed a"; \
+	wait $$revision_b || failed="$$failed b"; \
+	tail -n 3 $(BUILD)/signoff_a.log $(BUILD)/signoff_b.log; \
 	$(MAKE) compare-pins || failed="$$failed compare-pins"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff: PASS"
