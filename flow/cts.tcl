@@ -320,6 +320,145 @@ proc report_leads {} {
 report_leads
 
 # =============================================================================
+# Port registers near the mean arrival
+# =============================================================================
+# Port budgets count from the mean register arrival, and sign-off holds the
+# registers on port paths within 0.5 ns of it. Most registers sit behind a
+# clock gate, which the tree does not balance against the ungated port
+# registers, so these arrive up to 0.65 ns early at the slow corner. A delay
+# cell goes between each leaf net and its early port registers.
+set port_window    0.25
+set port_aim       0.1
+set port_delays    0
+set data_inputs    {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk hclk rst_n hresetn scan_en test_mode}} {
+        lappend data_inputs $port
+    }
+}
+
+proc port_register_pins {inputs} {
+    set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat -trace_arcs timing] \
+                          [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs timing]]
+    set pins {}
+    foreach register $registers {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {$clock_pin ne "" && [clock_arrival_ns [get_full_name $clock_pin] slow] ne ""} {
+            lappend pins [get_full_name $clock_pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc early_port_groups {pins mean} {
+    global block port_window port_aim
+    set groups {}
+    foreach pin $pins {
+        set time [clock_arrival_ns $pin slow]
+        if {$time eq "" || $time >= $mean - $port_window} {
+            continue
+        }
+        lassign [split $pin /] inst_name
+        set iterm [[$block findInst $inst_name] findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] [list $iterm [expr {$mean - $port_aim - $time}]]
+    }
+    return $groups
+}
+
+# Slow-corner delay of each cell ahead of a leaf. A delay cell drives only a
+# buffer, since its own output slew on a leaf of eight registers reaches
+# 0.26 ns at the slow corner.
+set port_delay_cells {sg13g2_dlygate4sd3_1 0.85 sg13g2_dlygate4sd1_1 0.50 sg13g2_buf_2 0.15}
+set port_leaf_master sg13g2_buf_4
+
+sta::worst_slack_cmd max
+set port_pins [port_register_pins $data_inputs]
+puts "cts: [llength $port_pins] clk port registers"
+for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+    set groups [early_port_groups $port_pins $mean]
+    puts [format "cts: round %d, mean clk arrival %.3f ns, %d leaf nets with early port registers" \
+              $round $mean [dict size $groups]]
+    if {![dict size $groups]} {
+        break
+    }
+    dict for {net_name loads} $groups {
+        set need 1e9
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign $load iterm delay
+            set need [expr {min($need, $delay)}]
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set master ""
+        dict for {name delay} $port_delay_cells {
+            if {$delay <= $need + 0.05} {
+                set master $name
+                break
+            }
+        }
+        if {$master eq ""} {
+            continue
+        }
+        incr port_delays
+        set tap    [$block findNet $net_name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_clock_delay_$port_delays]
+        set branch [odb::dbNet_create $block port_clock_$port_delays]
+        $branch setSigType CLOCK
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm X] connect $branch
+        if {[string match sg13g2_dlygate* $master]} {
+            set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_master] port_clock_buffer_$port_delays]
+            set leaf [odb::dbNet_create $block port_clock_leaf_$port_delays]
+            $leaf setSigType CLOCK
+            $leaf_buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+            $leaf_buffer setPlacementStatus PLACED
+            [$leaf_buffer findITerm A] connect $branch
+            [$leaf_buffer findITerm X] connect $leaf
+            set branch $leaf
+        }
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+proc report_port_skew {pins} {
+    sta::worst_slack_cmd max
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival clk $corner]
+        set worst 0.0
+        set over 0
+        foreach pin $pins {
+            set offset [expr {abs([clock_arrival_ns $pin $corner] - $mean)}]
+            set worst [expr {max($worst, $offset)}]
+            if {$offset > 0.5} {
+                incr over
+            }
+        }
+        puts [format "cts: %-4s clk port registers within %.3f ns of the mean %.3f ns, %d over 0.5 ns" \
+                  $corner $worst $mean $over]
+    }
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+    }
+    puts [format "cts: clk port register clock slew up to %.3f ns at the slow corner" $slew]
+}
+puts "cts: $port_delays delay cells ahead of port registers"
+report_port_skew $port_pins
+
+# =============================================================================
 # Legalization and timing repair
 # =============================================================================
 detailed_placement
@@ -343,6 +482,7 @@ global_connect
 
 estimate_parasitics -placement
 report_leads
+report_port_skew $port_pins
 report_stage 5_cts
 puts "cts: [llength [$block getInsts]] instances, [expr {[llength [$block getInsts]] - $start_cells}] added in this stage"
 
