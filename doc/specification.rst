@@ -452,6 +452,22 @@ inputs have negative setup times (-1.27 to -0.07 ns). The enables do not.
 0.53 ns at 0.1 to 0.2 ns slews. For ``A_MEN`` the input path keeps
 8.14 - 0.7 - 0.39 - 0.24 - 0.53 = 6.3 ns, and the other inputs keep more.
 
+8.4 Port register arrival
+-------------------------
+
+Because the port budgets count from the mean clock arrival, the registers
+on port paths must be clocked close to that mean. They are held within
+0.5 ns of it at every corner (3% of the period, or 0.5 ns in a block with
+macros). Most registers sit behind a clock gate and arrive later than the
+ungated port registers, which the tree builder does not balance, so the port
+registers came out up to 0.65 ns early at the slow corner. After the tree
+is built, each leaf with early port registers therefore gets a delay cell or
+buffer ahead of those registers, chosen from the remaining offset, until
+every port register lies within 0.25 ns of the mean at the slow corner
+estimate. A delay cell drives one ``sg13g2_buf_4``, which drives the
+registers, so that the clock slew at the registers stays below 0.15 ns at
+the slow corner.
+
 9 Floorplan
 ===========
 

@@ -365,6 +365,19 @@ proc early_port_groups {pins mean} {
     return $groups
 }
 
+# A clock buffer or delay cell at (x, y) driven from net input
+proc clock_cell {master name net_name input x y} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $net_name]
+    $output setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $output
+}
+
 # Slow-corner delay of each cell ahead of a leaf. A delay cell drives only a
 # buffer, since its own output slew on a leaf of eight registers reaches
 # 0.26 ns at the slow corner.
@@ -405,23 +418,11 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         incr port_delays
-        set tap    [$block findNet $net_name]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_clock_delay_$port_delays]
-        set branch [odb::dbNet_create $block port_clock_$port_delays]
-        $branch setSigType CLOCK
-        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $tap
-        [$buffer findITerm X] connect $branch
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        set branch [clock_cell $master port_clock_delay_$port_delays port_clock_$port_delays [$block findNet $net_name] $x $y]
         if {[string match sg13g2_dlygate* $master]} {
-            set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_master] port_clock_buffer_$port_delays]
-            set leaf [odb::dbNet_create $block port_clock_leaf_$port_delays]
-            $leaf setSigType CLOCK
-            $leaf_buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-            $leaf_buffer setPlacementStatus PLACED
-            [$leaf_buffer findITerm A] connect $branch
-            [$leaf_buffer findITerm X] connect $leaf
-            set branch $leaf
+            set branch [clock_cell $port_leaf_master port_clock_buffer_$port_delays port_clock_leaf_$port_delays $branch $x $y]
         }
         foreach load $loads {
             set iterm [lindex $load 0]
