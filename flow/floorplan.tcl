@@ -158,4 +158,24 @@ source [file dirname [info script]]/pin_place.tcl
 # into the SRAM's own Metal1, which LVS of the trial layout found.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The SRAM abstracts give Metal1 as one obstruction, which the router spaces
+# at the minimum of 0.18 um. The drawn Metal1 along the macro edge is wide
+# and needs 0.22 um (M1.e), so a ring of Metal1 obstruction keeps wires off.
+set edge_ring [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set metal1    [[$block getTech] findLayer Metal1]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $edge_ring}] [expr {$y1 - $edge_ring}] $x2 $y1
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $edge_ring}] $y2 [expr {$x2 + $edge_ring}] [expr {$y2 + $edge_ring}]
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $edge_ring}] $y1 $x1 $y2
+    odb::dbObstruction_create $block $metal1 $x2 [expr {$y1 - $edge_ring}] [expr {$x2 + $edge_ring}] $y2
+}
+
 write_db $stage_dir/1_floorplan.odb
