@@ -94,11 +94,10 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/6_route.log
 	@test -f $@
 
-# The ECO stage repairs extracted timing on the routed database and writes
-# final.odb, final.def and final.spef. Its incremental detailed route does
-# not converge yet (DRT-0206), so by default the routing stage's database is
-# taken as final, and ECO=1 runs the stage.
-ECO ?= 0
+# The ECO stage repairs extracted timing on the routed database, routes it
+# again in detail and writes final.odb, final.def and final.spef. ECO=0
+# takes the routing stage's database as final instead.
+ECO ?= 1
 
 $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/6_extract.log

@@ -14,7 +14,15 @@ set block [ord::get_db_block]
 # =============================================================================
 # Extracted timing before the repair
 # =============================================================================
-# One scaled copy of the routed database's SPEF for each corner
+# Nets that the repair changes lose their extracted parasitics. Without an
+# estimate to fall back on, the resizer times them as bare pins (EST-0027)
+# and trusts weak buffers on long wires, so a global route of the whole
+# database gives that estimate first. Every other net keeps the scaled
+# copy of its extracted SPEF.
+set_corner_rc
+set_routing_resources
+global_route -congestion_report_file $stage_dir/7_eco_congestion_before.rpt
+estimate_parasitics -global_routing
 read_corner_parasitics $stage_dir/6_route.spef
 report_stage 7_eco_before
 
@@ -26,21 +34,19 @@ puts [format "eco: before repair, %d slew, cap and fanout violations" $electrica
 # Repair
 # =============================================================================
 # Only the repaired cells may move. Every other cell is locked through
-# legalisation, so that its routed wires stay valid.
+# legalisation.
 set hold_margin 0.05
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set_routing_resources
-
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -48,44 +54,37 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
         }
     } else {
-        lappend changed $inst
+        incr changed
     }
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: $changed cells added or resized"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
-
-# Nets of every cell that was added, resized or moved lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
 
 # =============================================================================
-# Antennas, fill and detailed route
+# Detailed route
 # =============================================================================
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# An incremental detailed route on the loaded wires and the new guides stops
+# at about 17,000 violations (DRT-0206). Every signal wire is removed
+# instead, and the router follows the guides of the whole design.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "eco: wires of $removed nets removed"
+
 check_placement -verbose
 filler_placement $fill_cells
 global_connect
