@@ -12,39 +12,60 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # =============================================================================
-# Extracted timing before the repair
+# Wires and fill out
 # =============================================================================
-# Nets that the repair changes lose their extracted parasitics. Without an
-# estimate to fall back on, the resizer times them as bare pins (EST-0027)
-# and trusts weak buffers on long wires, so a global route of the whole
-# database gives that estimate first. Every other net keeps the scaled
-# copy of its extracted SPEF.
+# An incremental detailed route on kept wires and new guides stopped at about
+# 17,000 violations (DRT-0206), and the timer refuses a repair on a routed
+# database (EST-0104). Every signal wire and the fill are therefore removed,
+# and the stage routes the whole design again, as the routing stage does.
+remove_fillers
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "eco: wires of $removed nets removed"
+
+# =============================================================================
+# Global route of the routed database
+# =============================================================================
+# The extracted timing is reported by the extraction stage. The repair works
+# on a fresh global route of the whole database instead: changed nets would
+# lose their extracted parasitics and be timed as bare pins (EST-0027), and
+# the timer refuses extracted and estimated nets side by side (EST-0104).
+# This route follows the detours round the SRAM columns that detailed
+# routing took, which the routing stage's repair did not see.
 set_corner_rc
 set_routing_resources
 global_route -congestion_report_file $stage_dir/7_eco_congestion_before.rpt
 estimate_parasitics -global_routing
-read_corner_parasitics $stage_dir/6_route.spef
-report_stage 7_eco_before
+report_stage 7_eco_global_before
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                       + [sta::max_fanout_violation_count]}]
-puts [format "eco: before repair, %d slew, cap and fanout violations" $electrical]
+puts [format "eco: before repair, %d slew, cap and fanout violations on the global route" $electrical]
 
 # =============================================================================
 # Repair
 # =============================================================================
 # Only the repaired cells may move. Every other cell is locked through
 # legalisation.
-set hold_margin 0.05
+set hold_margin  0.05
+set setup_margin 0.1
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -65,26 +86,12 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 7_eco_global
 
 # =============================================================================
 # Detailed route
 # =============================================================================
-# An incremental detailed route on the loaded wires and the new guides stops
-# at about 17,000 violations (DRT-0206). Every signal wire is removed
-# instead, and the router follows the guides of the whole design.
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-    }
-}
-puts "eco: wires of $removed nets removed"
-
 check_placement -verbose
 filler_placement $fill_cells
 global_connect

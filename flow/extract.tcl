@@ -10,3 +10,13 @@ source [file dirname [info script]]/common.tcl
 read_db $stage_dir/6_route.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_route.spef
+
+# =============================================================================
+# Extracted timing
+# =============================================================================
+source [file dirname [info script]]/corners.tcl
+read_corners
+set ::clock_tree_built 1
+load_func_timing
+read_corner_parasitics $stage_dir/6_route.spef
+report_stage 6_route_extracted

@@ -94,6 +94,11 @@ puts "route: $soft_cells cells inside soft blockages"
 set_routing_resources
 
 global_route -congestion_report_file $stage_dir/6_congestion.rpt -verbose
+
+# Antenna repair moves wires to other layers and adds diodes, so it comes
+# ahead of the timing repair, which then sees the routes that detailed
+# routing will follow
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 estimate_parasitics -global_routing
 report_stage 6_global_before_repair
 
@@ -107,6 +112,8 @@ repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_repair.rpt
 
+# Nets that the repair added or rerouted get their own antenna pass
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 estimate_parasitics -global_routing
 report_stage 6_global
 write_db $stage_dir/6_global.odb
@@ -119,9 +126,8 @@ if {$global_wns < $setup_floor} {
 }
 
 # =============================================================================
-# Antennas and fill
+# Fill
 # =============================================================================
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 
 filler_placement $fill_cells
