@@ -24,6 +24,9 @@ route_3 B   f12e890   routed     \-          \-      \-      0         0    1,20
 signoff_1   526f406   sign-off   -1.240      -4.079  -0.156  0         0    1,211,486         signoff_1.rst
 signoff_b1  526f406   sign-off   -1.402      -4.867  -0.797  0         0    1,209,827         signoff_1.rst
 route_4 A   dab2dda   routed     -1.478      -2.960  -0.089  0         0    \-                route_4.rst
+signoff_2   bd46f16   sign-off   -1.478      -2.96   -0.089  0         0    1,214,300         signoff_2.rst
+signoff_2B  bd46f16   sign-off   -0.465      -1.44   +0.004  0         0    1,212,100         signoff_2.rst
+eco_1 A     7d652be   ECO        -0.761      -12.23  +0.081  0         0    \-                eco_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted

@@ -5,9 +5,11 @@ Run eco_1: ECO stage with a full detailed route
 1 Setup
 =======
 
-The ECO stage of the working tree after commit ``7d652be`` (``flow/eco.tcl``
-as committed with this record, before the parasitics change of section 4)
-on the routed database and SPEF of run ``route_4`` (revision A),
+The ECO stage of the working tree after commit ``7d652be`` (the full
+detailed route of section 2, with the repair on the extracted SPEF; commit
+``192f63e`` added the parasitics change of section 4 without a run, and it
+stopped, see run ``eco_2``) on the routed database and SPEF of run
+``route_4`` (revision A),
 ``THREADS=3``, in a build folder of its own, while run ``signoff_2`` held
 12 threads. The flow's figures below are on the scaled SPEF copies, as
 sign-off scales them. The result was not signed off.
