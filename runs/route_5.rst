@@ -68,3 +68,24 @@ The worst path is now an ordinary logic path from a bank pipeline register
 capacitance pins (worst 3.42 ns of slew on a 2.51 ns limit) and the small
 setup and hold misses are left to the ECO stage (run ``eco_2``). Sign-off's
 clocks, slack and electrical checks on this database are in section 4.
+
+4 Sign-off on the routed database
+=================================
+
+``signoff run signoff/ntn_sync_engine.toml --only clocks,slack,electrical``
+on this database (as ``final.odb``) gave the items below. The clocks check
+failed only on its pending row, which asked for the row's removal, since
+nothing failed under it::
+
+    pass port_skew/func/slow_1p08V_125C/clk 0.34379 ns (at most 0.5), _104645_/CLK at 3.067, mean 3.411; 0 of 213 port registers over
+    pass port_skew/func/fast_1p32V_m40C/clk 0.12541 ns (at most 0.5), _104617_/CLK at 1.293, mean 1.419; 0 of 213 port registers over
+    pass slew/func/typ_1p20V_25C 94.102 ps (at most 150), _106006_/CLK; 0 of 9110 pins over
+    fail setup/func/slow_1p08V_125C: -0.10242 ns (at least 0), _058262_/Q to _058214_/D; 11 of 18921 endpoints miss, by 0.4273 ns in all
+    fail hold/func/slow_1p08V_125C: -0.003944 ns (at least 0), _054711_/Q to _063732_/SCD; 1 of 18920 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.019609 ns (at least 0), _063699_/Q to _058304_/D; 11 of 18920 endpoints miss
+    fail slew/func/slow_1p08V_125C: 10 pins over; worst _085666_/C 3.416 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 9 pins over; worst place22703/X 367 fF (at most 300)
+
+Sign-off's setup and hold figures equal the flow's extracted ones to the
+picosecond. The pending row for the port-register skew is removed with this
+record.
