@@ -27,6 +27,8 @@ route_4 A   dab2dda   routed     -1.478      -2.960  -0.089  0         0    \-  
 signoff_2   bd46f16   sign-off   -1.478      -2.96   -0.089  0         0    1,214,300         signoff_2.rst
 signoff_2B  bd46f16   sign-off   -0.465      -1.44   +0.004  0         0    1,212,100         signoff_2.rst
 eco_1 A     7d652be   ECO        -0.761      -12.23  +0.081  0         0    \-                eco_1.rst
+route_5 A   f36fc7c   routed     -0.102      -0.427  -0.020  0         0    \-                route_5.rst
+eco_2 A     f36fc7c   ECO, GR    +0.083      0.000   +0.051  \-        0    \-                eco_2.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
