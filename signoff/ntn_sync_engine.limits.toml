@@ -86,3 +86,9 @@ max = 70200
 [[goal]]
 figure = "bench_sample_latency_cycles"
 max = 7
+
+# Outline frozen with the RTL: revision A at 49% utilization,
+# W 2,739.84 um by H 1,712.34 um (bounding box of the L)
+[[goal]]
+figure = "die_area_um2"
+max = 4691600
