@@ -235,3 +235,38 @@ fixes and the checks that cover them are given in the table below.
        record that does not fit is dropped whole and a sticky overflow bit
        is set (Interface 2.5).
      - testbench run ``test=result_port`` (stall longer than a window)
+
+2 Correction after the first full pass
+======================================
+
+A review of the first full sign-off pass against the requirements found
+that the fix to R13 eased a requirement. The corrected row is given in the
+table below and replaces the fix and coverage of R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13, corrected
+     - The requirements give revision B as 55% utilization and 11% less
+       free area, and these are one figure: 49/55 of revision A's free area
+       is 10.9% less, whatever the ratio of cell to macro area. The strip of
+       5% of the outline's area was the plan's own choice. Run signoff_2
+       measured revision B at 52.74%, so its outline left the neighbour too
+       little room.
+     - high
+     - Fixed. The strip is sized so that the expected final cell area takes
+       55% of revision B's free area: 297.60 um over the full height of the
+       upper arm, with H, the lower arm and the notch unchanged. Revision B
+       is held at 54.5% to 55.5%, as revision A is at 48.5% to 49.5%. The
+       east bank pair moves west to x = 1,652.16 um (Spec 9.2).
+     - ``scripts/utilization.tcl`` with the 54.5% to 55.5% band on the
+       final database (fails on signoff_2's revision B at 52.74%), and
+       ``scripts/check_floorplan.tcl`` (free area of B against A, all ten
+       macros inside the narrowed core, centre of the upper arm at least
+       200 um wide)

@@ -519,29 +519,35 @@ section 9.4.
 --------------
 
 Revision B takes a strip off the east side of the upper arm, for the full
-height of the arm, and keeps W and H. The strip is 5% of the L's area of
-0.82 W H, which makes its width 0.05 x 0.82 W H / 0.55 H = 0.0745 W. The
-result is derived in the table below.
+height of the arm, and keeps W, H, the lower arm and the notch. The same
+netlist must take 55% of revision B's free area, so that free area is 49/55
+of revision A's, 10.9% less. The two figures of the requirements are one
+requirement, whatever the ratio of cell to macro area. The strip's width
+follows from the expected final cell area of section 9.1, as derived in the
+table below.
 
-================================================  ===================
-Item                                              Value
-================================================  ===================
-strip, 0.0745 W on the site grid by H - 771.12    204.00 x 941.22 um
-strip area, 5.0% of the L                         192,009 um^2
-upper arm width, W - 204.00                       2,535.84 um
-L area                                            3,654,505 um^2
-core lost, 204.00 x 926.10 um                     188,924 um^2
-core area, revision B                             3,598,240 um^2
-free area, core area less M                       2,298,444 um^2
-loss of free area, 188,924 / 2,487,368            7.6%
-expected utilization, 1,216,432 / 2,298,444       52.9%
-================================================  ===================
+==================================================  ===================
+Item                                                Value
+==================================================  ===================
+free area at 55%, 1,216,432 / 0.55                  2,211,695 um^2
+free area given up, 2,487,368 - 2,211,695           275,673 um^2
+core height of the upper arm, 1,704.78 - 778.68     926.10 um
+strip width, 275,673 / 926.10 on the site grid      297.60 um
+upper arm width, W - 297.60                         2,442.24 um
+L area                                              3,566,406 um^2
+core lost, 297.60 x 926.10 um                       275,607 um^2
+core area, revision B                               3,511,557 um^2
+free area, core area less M                         2,211,761 um^2
+loss of free area, 275,607 / 2,487,368              11.1%
+expected utilization, 1,216,432 / 2,211,761         55.0%
+==================================================  ===================
 
-The requirements quote 11% less free area and 55% utilization. The strip
-would remove 11% of the free area only if the free area were 0.05 / 0.11 of
-the core. Here the macros leave 66% of the core free, so the loss is 7.6%
-and the expected utilization 52.9%. This specification takes the derived
-figure, reports it for each run, and holds revision B at or below 55%.
+The strip is 7.3% of revision A's L. The east bank pair moves west with the
+edge to x = 1,652.16 um, just east of the lower arm's edge at x = 1,644.00
+um, and the centre of the upper arm keeps 822.40 um between the halos.
+Revision B is held at 54.5% to 55.5% utilization, as revision A is held at
+48.5% to 49.5%, and both figures are measured on the final database by the
+project's utilization script.
 
 9.3 Regions
 -----------
@@ -628,14 +634,14 @@ wide with its halo, about 0.30 W.
 Revision A must reach 49% utilization of its final cell area, by the
 definition of section 9.1. It is measured on the final database by
 ``scripts/utilization.tcl``, which accepts 48.5% to 49.5% for revision A and
-checks revision B against the limit of section 9.2.
+54.5% to 55.5% for revision B (section 9.2).
 
 The east pair has the same channel width as the column, because a 121 um
 channel overflowed global routing at its west mouth once scan wiring and
 hold buffers were added. The pair takes 2 x 191.34 + 173.88 = 556.56 um of
 the 926.10 um of core height in the upper arm, from its foot at
 y = 778.68 um. It spans x = 1,949.76 to 2,734.24 um in revision A and
-x = 1,745.76 to 2,530.24 um in revision B. In both it lies east of the lower
+x = 1,652.16 to 2,436.64 um in revision B. In both it lies east of the lower
 arm's edge at 1,644.00 um. The floorplan run places the macros for both
 outlines and stops if a macro leaves the core of either outline or the
 centre of the upper arm is narrower than 200 um.

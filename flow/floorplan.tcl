@@ -39,11 +39,11 @@ if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
 # The first routed runs ended at 1.29 times the synthesized area (scan
 # flops, tie cells, the tree and hold repair).
 set growth       1.30
-set utilization  0.49
-set aspect       1.6
-set notch_width  0.40
-set notch_height 0.45
-set strip_width  0.0745
+set utilization   0.49
+set utilization_b 0.55
+set aspect        1.6
+set notch_width   0.40
+set notch_height  0.45
 
 set site_width   0.48
 set row_height   3.78
@@ -71,14 +71,19 @@ set die_height   [snap_up $height $row_height]
 set die_width    [snap_up [expr {$aspect * $die_height}] $site_width]
 set notch_x      [snap [expr {(1.0 - $notch_width) * $die_width}] $site_width]
 set notch_y      [snap [expr {$notch_height * $die_height}] $row_height]
-set strip        [snap [expr {$strip_width * $die_width}] $site_width]
+
+# Revision B gives up a strip of the upper arm, for its full height, so that
+# the same cells take 55% of the free area: 49/55 of revision A's, 10.9% less.
+set arm_height   [expr {$die_height - $notch_y - 2 * $margin_y}]
+set core_l_area  [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) \
+                        - ($die_width - $notch_x) * $notch_y}]
+set free_b       [expr {$final_area / $utilization_b}]
+set strip        [snap [expr {($core_l_area - $macro_area - $free_b) / $arm_height}] $site_width]
 set east_a       $die_width
 set east_b       [expr {$die_width - $strip}]
 set east_edge    [expr {$revision eq "b" ? $east_b : $east_a}]
 
-set core_l_area [expr {($east_a - 2 * $margin_x) * ($die_height - 2 * $margin_y) \
-                       - ($east_a - $notch_x) * $notch_y}]
-set core_b_area [expr {$core_l_area - $strip * ($die_height - $notch_y - 2 * $margin_y)}]
+set core_b_area [expr {$core_l_area - $strip * $arm_height}]
 
 puts "floorplan: outline derivation"
 puts [format "  %-34s %12.0f um2" "synthesized cell area"             $cell_area]
@@ -93,9 +98,11 @@ puts [format "  %-34s %12.2f um"  "die width W"                       $die_width
 puts [format "  %-34s %12.2f um"  "die height H"                      $die_height]
 puts [format "  %-34s %12.2f um"  "notch west edge (0.6 W)"           $notch_x]
 puts [format "  %-34s %12.2f um"  "notch top edge (0.45 H)"           $notch_y]
-puts [format "  %-34s %12.2f um"  "revision B strip (0.0745 W)"       $strip]
+puts [format "  %-34s %12.2f um"  "revision B strip"                  $strip]
 puts [format "  %-34s %12.0f um2" "core area, revision A"             $core_l_area]
 puts [format "  %-34s %12.0f um2" "core area, revision B"             $core_b_area]
+puts [format "  %-34s %12.1f %%"  "free area of B against A" \
+          [expr {100.0 * ($core_b_area - $macro_area) / ($core_l_area - $macro_area)}]]
 puts [format "  %-34s %12.1f %%"  "expected utilization, revision A" \
           [expr {100.0 * $final_area / ($core_l_area - $macro_area)}]]
 puts [format "  %-34s %12.1f %%"  "expected utilization, revision B" \

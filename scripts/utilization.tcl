@@ -107,13 +107,8 @@ if {!$routed} {
     verdict 0 "$database holds no routed wire"
 }
 
-
 set utilization [expr {100.0 * $cell_area / $free_area}]
-if {$revision eq "a"} {
-    set passed [expr {$utilization >= 48.5 && $utilization <= 49.5}]
-    set limit  "48.5 to 49.5 %"
-} else {
-    set passed [expr {$utilization <= 55.0}]
-    set limit  "at most 55.0 %"
-}
+lassign [dict get {a {48.5 49.5} b {54.5 55.5}} $revision] low high
+set passed [expr {$utilization >= $low && $utilization <= $high}]
+set limit  "$low to $high %"
 verdict $passed [format "%.2f %%, revision %s limit %s" $utilization $revision $limit]
