@@ -16,10 +16,10 @@ corner.
 Item                     Revision A            Revision B
 =======================  ====================  ====================
 height H                 1,712.34 um           1,712.34 um
-width of the upper arm   2,739.84 um           2,535.84 um
+width of the upper arm   2,739.84 um           2,442.24 um
 width of the lower arm   1,644.00 um           1,644.00 um
-notch (south-east)       1,095.84 x 771.12 um  891.84 x 771.12 um
-area                     3.847 mm^2            3.655 mm^2
+notch (south-east)       1,095.84 x 771.12 um  798.24 x 771.12 um
+area                     3.847 mm^2            3.566 mm^2
 =======================  ====================  ====================
 
 The sizes are derived in "ntn_sync_engine: Specification", section 9, from
@@ -107,7 +107,7 @@ west of the east edge of revision B.
 ====================  =================================  =====  ======================
 Side                  Ports                              Pins   Span (um)
 ====================  =================================  =====  ======================
-north                 AHB-Lite, ``irq``, result stream,  127    x = 1,368 to 1,948
+north                 AHB-Lite, ``irq``, result stream,  127    x = 1,321 to 1,901
                       timer strobes, ``clk``,
                       ``rst_n``, ``hclk``, ``hresetn``
 west                  ``sample_out_*``                   25     y = 251 to 321, in the
@@ -152,7 +152,7 @@ strap width            10 um
 pitch                  100 um for each net, VDD and VSS 50 um apart
 position               first VDD strap centred 25 um above the south edge
 connection             TopVia2 array at each crossing, 10 cuts, 0.22 ohm
-feed points            621 per net in revision A
+feed points            621 per net in revision A, 576 in revision B
 =====================  ==================================================
 
 The straps of this grid are 40 um apart, which keeps the 5 um spacing that the
@@ -165,9 +165,10 @@ so the chip holds its own share of the total drop outside the block.
 6 Revision B
 ============
 
-Revision B removes a strip 204.00 um wide along the east edge of the upper
-arm, for its full height of 941.22 um. The east edge of the upper arm moves
-from x = 2,739.84 um to x = 2,535.84 um. The GNSS pins move with that edge and
+Revision B removes a strip 297.60 um wide along the east edge of the upper
+arm, for its full height of 941.22 um, so that the same netlist takes 55% of
+its free area against 49% in revision A. The east edge of the upper arm
+moves from x = 2,739.84 um to x = 2,442.24 um. The GNSS pins move with that edge and
 keep their order, their y positions and their layer. Nothing else changes at
 the boundary. The north, west, south and notch pins keep their positions and
 layers, and the netlist is equivalent to revision A. Inside the block the east
@@ -222,11 +223,13 @@ Each timing model is written in an OpenROAD session that loads only its own
 corner. With several corners loaded, the fast model would take the slow
 corner's clock-to-output delays and hide hold misses at the chip. The models
 describe functional mode, with ``scan_en`` and ``test_mode`` at 0, so these
-two pins have no timing arcs. The data inputs keep the ``sg13g2_buf_2``
-driver of section 3, but the clock pins have no driving cell, so the clock
-arcs start at the pin and the chip adds its own clock driver. The models
-contain neither the 5% on-chip variation derates nor the clock uncertainty of
-the block's constraints, which the chip applies in its own analysis.
+two pins have no timing arcs. No input has a driving cell in the models,
+although the block's constraints give each one the ``sg13g2_buf_2`` of
+section 3. Every arc therefore starts at the pin, and the chip adds its own
+drivers. ``VDD`` and ``VSS`` are supply pins on the corner's voltage. The
+models contain neither the 5% on-chip variation derates nor the clock
+uncertainty of the block's constraints, which the chip applies in its own
+analysis.
 
 The abstract has no obstruction in the notch and no TopMetal2 shape, so the
 chip can reach the notch pins from the DFE and run its TopMetal2 grid over
@@ -234,6 +237,14 @@ the block. The kit's extraction rules hold a single RC corner, so the three
 SPEF files contain the same parasitics. In the written constraints every port
 delay refers to the clock pin of the register nearest the mean clock arrival,
 from which the budgets of section 3 are counted.
+
+``make views-commit`` copies the abstract and the three timing models of a
+revision to ``views/a`` or ``views/b`` in the repository, so that sign-off
+can compare those copies with a fresh build. ``make check-views`` checks the
+views of a revision against each other. Every LEF pin must have a label of
+its name in the GDS, lying on a pin shape of the label's layer in both the
+LEF and the GDS, and the LEF pins and the Liberty pins of every corner must
+match the netlist ports in name, direction and bus width.
 
 8 Scan
 ======

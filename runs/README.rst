@@ -29,12 +29,15 @@ signoff_2B  bd46f16   sign-off   -0.465      -1.44   +0.004  0         0    1,21
 eco_1 A     7d652be   ECO        -0.761      -12.23  +0.081  0         0    \-                eco_1.rst
 route_5 A   f36fc7c   routed     -0.102      -0.427  -0.020  0         0    \-                route_5.rst
 eco_2 A     f36fc7c   ECO, GR    +0.083      0.000   +0.051  \-        0    \-                eco_2.rst
+views_1 A   (work)    views      -1.240      \-      -0.156  \-        \-   \-                views_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
 parasitics scaled as sign-off scales them. Those of signoff_0 and signoff_1
 are sign-off's. Revision B was not extracted by the flow, since its ECO
 stage stopped before extraction.
+The figures of views_1 are those of the views' slow-corner session on the
+database of route_3 A, from which its views were written.
 
 RTL freeze
 ==========
