@@ -73,12 +73,13 @@ proc set_routing_resources {} {
 
 # Routed detours can exceed the antenna ratio that the global route
 # predicted. Diodes go in with the fill taken out, and the router then
-# repairs only what changed.
-proc route_with_antenna_rounds {stage} {
+# repairs only what changed. A violation left after the last round fails
+# the stage, with the database kept for a look.
+proc antenna_rounds {stage rounds} {
     global stage_dir fill_cells
-    detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
     set round 0
-    while {[check_antennas -report_file $stage_dir/${stage}_antenna.rpt] > 0 && $round < 3} {
+    set violations [check_antennas -report_file $stage_dir/${stage}_antenna.rpt]
+    while {$violations > 0 && $round < $rounds} {
         incr round
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
@@ -86,6 +87,17 @@ proc route_with_antenna_rounds {stage} {
         filler_placement $fill_cells
         global_connect
         detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
+        set violations [check_antennas -report_file $stage_dir/${stage}_antenna.rpt]
     }
-    puts "$stage: $round antenna rounds after detailed routing"
+    puts "$stage: $round antenna rounds after detailed routing, $violations nets over the ratio"
+    if {$violations > 0} {
+        write_db $stage_dir/${stage}_antenna_failed.odb
+        error "$stage: $violations nets over the antenna ratio after $round rounds"
+    }
+}
+
+proc route_with_antenna_rounds {stage} {
+    global stage_dir
+    detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
+    antenna_rounds $stage 3
 }
