@@ -32,9 +32,10 @@ set utilization_limit [dict get {a 49.0 b 55.0} $revision]
 set aspect            1.6
 set notch_width       0.40
 set notch_height      0.45
-set strip_width       0.0745
+set free_ratio_b      [expr {49.0 / 55.0}]
 set min_halo          20.0
 set min_channel       120.0
+set min_centre        200.0
 set east_clearance    50.0
 set signal_top        Metal5
 set supply_layers     {Metal1 Metal5 TopMetal1}
@@ -99,12 +100,13 @@ if {1} {
     }
 }
 set width [expr {$notch_x / (1.0 - $notch_width)}]
-set east_b [expr {$width * (1.0 - $strip_width)}]
-set east_expected [expr {$revision eq "b" ? $east_b : $width}]
-foreach {name value target} [list \
+set checks [list \
         "aspect W/H"          [expr {$width / $die_height}]           $aspect \
-        "notch height / H"    [expr {$notch_y / $die_height}]         $notch_height \
-        "east edge / W"       [expr {$die_right / $width}]            [expr {$east_expected / $width}]] {
+        "notch height / H"    [expr {$notch_y / $die_height}]         $notch_height]
+if {$revision eq "a"} {
+    lappend checks "east edge / W" [expr {$die_right / $width}] 1.0
+}
+foreach {name value target} $checks {
     if {abs($value - $target) > $tolerance * $target} {
         miss [format "%s is %.4f, target %.4f" $name $value $target]
     }
@@ -160,6 +162,38 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+# Revision B gives up a strip of the upper arm for its full height, so that
+# its free area is 49/55 of revision A's
+# The core polygon follows the rows, so only its extremes are taken
+set core_xs      [lmap point $core_points {lindex $point 0}]
+set core_ys      [lmap point $core_points {lindex $point 1}]
+set core_left    [tcl::mathfunc::min {*}$core_xs]
+set core_right   [tcl::mathfunc::max {*}$core_xs]
+set core_bottom  [tcl::mathfunc::min {*}$core_ys]
+set core_top     [tcl::mathfunc::max {*}$core_ys]
+set core_notch_x [tcl::mathfunc::max {*}[lmap point $core_points {
+    if {[lindex $point 1] != $core_bottom} { continue }
+    lindex $point 0
+}]]
+set core_notch_y [tcl::mathfunc::min {*}[lmap point $core_points {
+    if {[lindex $point 0] != $core_right} { continue }
+    lindex $point 1
+}]]
+set arm_height   [expr {$core_top - $core_notch_y}]
+set strip        [expr {$width - $die_right}]
+set free_area    [expr {$core_area - $macro_area}]
+set free_area_a  [expr {$free_area + $strip * $arm_height}]
+set east_b       [expr {$width - $free_area_a * (1.0 - $free_ratio_b) / $arm_height}]
+if {$revision eq "b"} {
+    set east_b $die_right
+    set ratio [expr {$free_area / $free_area_a}]
+    if {abs($ratio - $free_ratio_b) > $tolerance * $free_ratio_b} {
+        miss [format "revision B free area is %.4f of revision A's, target %.4f" $ratio $free_ratio_b]
+    }
+    note [format "revision B strip %.2f um, free area %.1f %% of revision A's" $strip [expr {100.0 * $ratio}]]
+}
+
 note [format "utilization %.1f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), limit %.1f %%" \
           $utilization $cell_area $core_area $macro_area $utilization_limit]
 if {$utilization > $utilization_limit} {
@@ -199,8 +233,9 @@ foreach inst $macros {
             }
         }
     }
-    if {$x1 < 0 || $y1 < 0 || $x2 > $die_right || $y2 > $die_height || [in_notch $x1 $y1 $x2 $y2]} {
-        miss "macro $name lies outside the die"
+    if {$x1 < $core_left || $y1 < $core_bottom || $x2 > $core_right || $y2 > $core_top
+        || ($x2 > $core_notch_x && $y1 < $core_notch_y)} {
+        miss "macro $name lies outside the core"
     }
 }
 foreach first $boxes {
@@ -227,6 +262,101 @@ foreach first $boxes {
     }
 }
 note "[llength $macros] macros, orientations [lsort -unique [lmap box $boxes {lindex $box 5}]]"
+
+# Centre of the upper arm, between the west column's halo and the east pair's
+set banks      [lsearch -all -inline -glob -index 6 $boxes *512x64*]
+set column_x   [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]]
+set column     [lsort -real -index 2 [lsearch -all -inline -exact -real -index 1 $banks $column_x]]
+set east_pair  [lsearch -all -inline -not -exact -real -index 1 $banks $column_x]
+if {[llength $column] != 6 || [llength $east_pair] != 2} {
+    miss "[llength $column] banks in the west column and [llength $east_pair] east of it, not 6 and 2"
+} else {
+    set column_east [tcl::mathfunc::max {*}[lmap box $column {lindex $box 3}]]
+    set pair_west   [tcl::mathfunc::min {*}[lmap box $east_pair {lindex $box 1}]]
+    set centre      [expr {$pair_west - $min_halo - ($column_east + $min_halo)}]
+    note [format "upper arm centre %.2f um wide between the halos" $centre]
+    if {$centre < $min_centre} {
+        miss [format "upper arm centre %.2f um wide, under %.0f um" $centre $min_centre]
+    }
+}
+
+# =============================================================================
+# Nets between channels of the west column
+# =============================================================================
+# Metal5, the one signal layer over the banks, runs east to west, so a net
+# from one channel to another detours east round the banks. Each listed net
+# is a miss when its driver sits in a channel. A net driven from outside the
+# column (a broadcast to the banks) is only listed, and so is a scan hop
+# from one channel to the next, which carries data only while shifting.
+set channels {}
+for {set index 0} {$index + 1 < [llength $column]} {incr index} {
+    lassign [lindex $column $index] name_a ax1 ay1 ax2 ay2 orient_a
+    lassign [lindex $column [expr {$index + 1}]] name_b bx1 by1 bx2 by2 orient_b
+    if {$orient_a eq "MX" && $orient_b eq "R0"} {
+        lappend channels [list $ax1 $ay2 [expr {$ax2 + $min_halo}] $by1]
+    }
+}
+proc channel_of {x y} {
+    global channels
+    set index 0
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+set crossing_nets 0
+set broadcast_nets 0
+set scan_hops 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin_channels {}
+    set scan_channels {}
+    set driver_channel -1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set scan_pin [expr {[[$iterm getMTerm] getName] eq "SCD"}]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+        } else {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set channel [channel_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$channel < 0} {
+            continue
+        }
+        if {$scan_pin} {
+            dict set scan_channels $channel 1
+            continue
+        }
+        dict set pin_channels $channel 1
+        if {[$iterm isOutputSignal]} {
+            set driver_channel $channel
+        }
+    }
+    if {[dict size $pin_channels] < 2} {
+        if {[dict size [dict merge $pin_channels $scan_channels]] > 1} {
+            incr scan_hops
+        }
+        continue
+    }
+    set listed [format "net %s has pins in channels %s" [$net getName] [join [lsort [dict keys $pin_channels]] ,]]
+    if {$driver_channel >= 0} {
+        incr crossing_nets
+        miss "$listed, driven from channel $driver_channel"
+    } else {
+        incr broadcast_nets
+        note "$listed, driven from outside the column"
+    }
+}
+note "[llength $channels] column channels: $crossing_nets nets driven across channels, $broadcast_nets broadcasts into several, $scan_hops scan hops"
 
 # =============================================================================
 # Keep-outs: notch, die, macro halos
