@@ -11,83 +11,142 @@ load_func_timing
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# =============================================================================
-# Wires and fill out
-# =============================================================================
-# An incremental detailed route on kept wires and new guides stopped at about
-# 17,000 violations (DRT-0206), and the timer refuses a repair on a routed
-# database (EST-0104). Every signal wire and the fill are therefore removed,
-# and the stage routes the whole design again, as the routing stage does.
-remove_fillers
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-    }
+# Two ways to route the repair. "full" removes every wire and routes the
+# design again from a fresh global route, on which the repair is timed.
+# "incremental" keeps the routed wires, times the repair on the extracted
+# parasitics and routes only the nets of cells that changed or moved.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full incremental}} {
+    error "eco: ECO_ROUTE is '$eco_route', not full or incremental"
 }
-puts "eco: wires of $removed nets removed"
-
-# =============================================================================
-# Global route of the routed database
-# =============================================================================
-# The extracted timing is reported by the extraction stage. The repair works
-# on a fresh global route of the whole database instead: changed nets would
-# lose their extracted parasitics and be timed as bare pins (EST-0027), and
-# the timer refuses extracted and estimated nets side by side (EST-0104).
-# This route follows the detours round the SRAM columns that detailed
-# routing took, which the routing stage's repair did not see.
-set_corner_rc
-set_routing_resources
-global_route -congestion_report_file $stage_dir/7_eco_congestion_before.rpt
-estimate_parasitics -global_routing
-report_stage 7_eco_global_before
-
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                      + [sta::max_fanout_violation_count]}]
-puts [format "eco: before repair, %d slew, cap and fanout violations on the global route" $electrical]
-
-# =============================================================================
-# Repair
-# =============================================================================
-# Only the repaired cells may move. Every other cell is locked through
-# legalisation.
+puts "eco: $eco_route route"
 set hold_margin  0.05
 set setup_margin 0.1
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
 }
 
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
-
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        if {![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus LOCKED
+# Only the repaired cells may move. Every other cell is locked through
+# legalisation.
+proc legalize_changed {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
         }
-    } else {
-        incr changed
     }
-}
-puts "eco: $changed cells added or resized"
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    puts "eco: [llength $changed] cells added or resized"
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    return $changed
 }
-global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
-estimate_parasitics -global_routing
-report_stage 7_eco_global
+
+if {$eco_route eq "full"} {
+    # =========================================================================
+    # Wires and fill out
+    # =========================================================================
+    # Every signal wire and the fill are removed, and the stage routes the
+    # whole design again, as the routing stage does
+    remove_fillers
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "eco: wires of $removed nets removed"
+
+    # =========================================================================
+    # Global route of the routed database
+    # =========================================================================
+    # The repair works on a fresh global route of the whole database:
+    # changed nets would otherwise be timed as bare pins (EST-0027), and the
+    # timer refuses extracted and estimated nets side by side (EST-0104).
+    # This route follows the detours round the SRAM columns that detailed
+    # routing took, which the routing stage's repair did not see.
+    set_corner_rc
+    set_routing_resources
+    global_route -congestion_report_file $stage_dir/7_eco_congestion_before.rpt
+    estimate_parasitics -global_routing
+    report_stage 7_eco_global_before
+
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                          + [sta::max_fanout_violation_count]}]
+    puts [format "eco: before repair, %d slew, cap and fanout violations on the global route" $electrical]
+
+    # =========================================================================
+    # Repair
+    # =========================================================================
+    set before [cell_states]
+
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+
+    legalize_changed $before
+    global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage 7_eco_global
+} else {
+    # =========================================================================
+    # Repair on the extracted parasitics
+    # =========================================================================
+    # New nets carry no parasitics and are timed as bare pins (EST-0027), so
+    # the margins take up what the timer misses on them.
+    read_corner_parasitics $stage_dir/6_route.spef
+    report_stage 7_eco_extracted_before
+    remove_fillers
+    set_routing_resources
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+    set changed [legalize_changed $before]
+
+    # =========================================================================
+    # Wires of the changed cells out
+    # =========================================================================
+    # The router keeps every other wire and routes only the nets left
+    # without one
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set removed 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "eco: wires of $removed nets removed, [dict size $nets] nets to route"
+    global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
+}
 
 # =============================================================================
 # Detailed route
