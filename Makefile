@@ -31,7 +31,7 @@ STAGE_ENV = STAGE_DIR=$(LAYOUT_DIR) REVISION=$(REVISION) THREADS=$(THREADS) \
             SYNTH_NETLIST=$(NETLIST) TIMING_DRIVEN=$(TIMING_DRIVEN) CELL_AREA_UM2=$(CELL_AREA_UM2)
 OPENROAD  = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place timing flow-ci check-floorplan layout-picture clean-layout
+.PHONY: synth floorplan place timing flow-ci check-floorplan layout-picture layout-pictures clean-layout
 
 # =============================================================================
 # Synthesis
@@ -67,7 +67,7 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl
 # =============================================================================
 place: $(LAYOUT_DIR)/4_place.odb timing
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl constraints/func.sdc
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl flow/bank_regions.tcl constraints/func.sdc
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/4_place.log
 	@test -f $@
 
@@ -131,11 +131,13 @@ final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 # =============================================================================
 # Hand-off views
 # =============================================================================
-.PHONY: views
+.PHONY: views views-commit check-views
 
 VIEWS_DIR    := $(LAYOUT_DIR)/views
+VIEWS_LOGS   ?= $(LAYOUT_DIR)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
+PYTHON_EXE   ?= python3
 
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_supply.v $(LAYOUT_DIR)/final.v \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
@@ -147,24 +149,39 @@ $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supply.v &: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	$(STAGE_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_abstract.log
+	mkdir -p $(VIEWS_LOGS)
+	$(STAGE_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_abstract.log
 	@test -f $(VIEWS_DIR)/$(TOP).v
 
 $(LAYOUT_DIR)/final.v: $(VIEWS_DIR)/$(TOP).v
 	cp $< $@
 
 # One session for each corner, with only that corner's libraries
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/corners.tcl constraints/func.sdc
-	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$*.log
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/common.tcl flow/corners.tcl \
+                                                     constraints/func.sdc
+	mkdir -p $(VIEWS_LOGS)
+	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
 	@test -f $(VIEWS_DIR)/$(TOP)_$*.lib
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb flow/views.tcl constraints/%.sdc
-	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$*.log
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/common.tcl constraints/%.sdc
+	mkdir -p $(VIEWS_LOGS)
+	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
 	@test -f $@
 
 $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $< $@
+
+# Abstract and timing models kept in the repository, so that sign-off can
+# compare them with a fresh build
+views-commit: $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	mkdir -p views/$(REVISION)
+	cp $^ views/$(REVISION)/
+	@ls -l views/$(REVISION)
+
+# Reads the views as they stand, so a missing view fails instead of being built
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(TOP)
 
 # =============================================================================
 # Checks and picture
@@ -177,6 +194,18 @@ layout-picture: $(LAYOUT_DIR)/4_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(LAYOUT_DIR)/4_place.def -rd image=$(PICTURE) \
 	    > $(LAYOUT_DIR)/layout_picture.log 2>&1
 	@ls -l $(PICTURE)
+
+# Pictures of the final layout for the README: cells without fill, and the
+# signal wires by layer
+.PHONY: layout-pictures
+layout-pictures: $(LAYOUT_DIR)/final.odb
+	DATABASE=$< DEF=$(LAYOUT_DIR)/final_nofill.def NO_FILL=1 $(OPENROAD) scripts/write_def.tcl
+	for mode in cells wires; do \
+	    klayout -zz -r scripts/layout_picture.py -rd layout_def=$(LAYOUT_DIR)/final_nofill.def \
+	        -rd image=doc/layout_$(REVISION)_$$mode.png -rd mode=$$mode \
+	        > $(LAYOUT_DIR)/layout_picture_$$mode.log 2>&1 || exit 1; \
+	done
+	@ls -l doc/layout_$(REVISION)_*.png
 
 flow-ci: place check-floorplan
 
@@ -258,7 +287,7 @@ own-checks:
 # =============================================================================
 # Sign-off
 # =============================================================================
-.PHONY: feed-points check-feed-points signoff-revision signoff
+.PHONY: feed-points check-feed-points signoff-layout signoff-checks signoff
 
 # IR-drop feed points of one revision, committed under signoff/
 feed-points: $(LAYOUT_DIR)/3_pdn.odb
@@ -270,23 +299,32 @@ check-feed-points: $(LAYOUT_DIR)/3_pdn.odb
 	    $(OPENROAD) scripts/gen_feed_points.tcl
 	diff $(LAYOUT_DIR)/feed_points.toml signoff/$(TOP).feed_$(REVISION).toml
 
-# Every stage of one revision, the sign-off command and the own scripts. A
-# failure does not stop the later steps, so that one run lists every miss.
-signoff-revision:
-	@failed=""; \
-	$(MAKE) final views REVISION=$(REVISION) || failed="$$failed layout"; \
-	signoff run signoff/$(TOP).toml -D revision=$(REVISION) -j $(THREADS) || failed="$$failed signoff"; \
-	$(MAKE) check-feed-points own-checks REVISION=$(REVISION) || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff-revision $(REVISION): FAIL ($$failed)"; exit 1; fi; \
-	echo "signoff-revision $(REVISION): PASS"
+# Every stage of one revision, and then the sign-off command and the own
+# scripts on it. A failure does not stop the later steps, so that one run
+# lists every miss.
+signoff-layout:
+	@$(MAKE) final views REVISION=$(REVISION) && echo "signoff-layout $(REVISION): PASS" \
+	    || { echo "signoff-layout $(REVISION): FAIL"; exit 1; }
 
-# The two revisions share only the netlist, so they run side by side, each
-# with THREADS threads and its own log.
+signoff-checks:
+	@failed=""; \
+	signoff run signoff/$(TOP).toml -D revision=$(REVISION) -j $(THREADS) || failed="$$failed signoff"; \
+	$(MAKE) check-feed-points own-checks check-views REVISION=$(REVISION) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-checks $(REVISION): FAIL ($$failed)"; exit 1; fi; \
+	echo "signoff-checks $(REVISION): PASS"
+
+# The two layouts share only the netlist, so they run side by side, each with
+# THREADS threads and its own log. Revision B's sign-off compares its netlist
+# with revision A's final database, so the checks start once both are built.
 signoff:
 	@failed=""; \
 	$(MAKE) synth || failed="$$failed synth"; \
-	$(MAKE) signoff-revision REVISION=a >$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
-	$(MAKE) signoff-revision REVISION=b >$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	$(MAKE) signoff-layout REVISION=a >$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) signoff-layout REVISION=b >$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	wait $$revision_a || failed="$$failed layout-a"; \
+	wait $$revision_b || failed="$$failed layout-b"; \
+	$(MAKE) signoff-checks REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) signoff-checks REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	wait $$revision_a || failed="$$failed a"; \
 	wait $$revision_b || failed="$$failed b"; \
 	tail -n 3 $(BUILD)/signoff_a.log $(BUILD)/signoff_b.log; \

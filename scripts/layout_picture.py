@@ -2,6 +2,7 @@
 # layout_picture.py : small PNG of a placed DEF
 # -----------------------------------------------------------------------------
 # Usage: klayout -zz -r scripts/layout_picture.py -rd layout_def=FILE.def -rd image=FILE.png
+#        [-rd mode=cells|wires]
 import os
 import struct
 import zlib
@@ -31,10 +32,16 @@ config.produce_blockages = False
 config.produce_placement_blockages = False
 config.produce_regions = False
 config.produce_via_geometry = False
-config.produce_routing = False
+try:
+    mode
+except NameError:
+    mode = "cells"
+if mode not in ("cells", "wires"):
+    raise SystemExit("layout_picture: mode must be cells or wires, not " + mode)
+config.produce_routing = mode == "wires"
 config.produce_pins = True
 config.produce_lef_pins = False
-config.produce_special_routing = True
+config.produce_special_routing = mode == "cells"
 
 view = pya.LayoutView()
 index = view.load_layout(layout_def, options, True)
@@ -53,6 +60,15 @@ styles = {
     "Metal3.PIN": (0x000000, 0),
     "Metal4.PIN": (0x000000, 0),
 }
+# Signal wires by layer, with the macros and without cell outlines or grid
+if mode == "wires":
+    styles = {
+        "Metal1.OBS": (0xB0B8C8, 0),
+        "Metal2": (0x2060C0, 0),
+        "Metal3": (0x20A040, 0),
+        "Metal4": (0xC08020, 0),
+        "Metal5": (0xC03030, 0),
+    }
 layout = view.cellview(index).layout()
 iterator = view.begin_layers()
 while not iterator.at_end():

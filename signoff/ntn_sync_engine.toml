@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # ntn_sync_engine.toml : sign-off configuration of the engine
 # ---------------------------------------------------------------------------
-include = ["signoff/ntn_sync_engine.limits.toml", "signoff/ntn_sync_engine.feed_$revision.toml"]
+include = ["signoff/ntn_sync_engine.limits.toml", "signoff/ntn_sync_engine.feed_$revision.toml",
+           "signoff/ntn_sync_engine.frozen_$revision.toml"]
 name    = "ntn_sync_engine-$revision"
 design  = "design.json"
 

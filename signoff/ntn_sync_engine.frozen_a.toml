@@ -1,0 +1,3 @@
+# ---------------------------------------------------------------------------
+# ntn_sync_engine.frozen_a.toml : revision A is the start, nothing is frozen
+# ---------------------------------------------------------------------------
