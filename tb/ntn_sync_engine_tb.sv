@@ -157,7 +157,9 @@ module ntn_sync_engine_tb;
   int          sf8_count = 0;
   bit          prediction_pending = 1'b0;
   longint      last_sf9_end_cycle = -1;
+  longint      last_sf9_sample_cycle = -1;
   longint      sf9_end_history[$];
+  longint      sf9_count_history[$];
   int          sf9_end_count = 0;
 
   // completion records and the search relation
@@ -206,6 +208,35 @@ module ntn_sync_engine_tb;
 
   function automatic int search_budget();
     return SEARCH_BUDGET / lanes;
+  endfunction
+
+  // Search schedule
+  localparam int CELL_COUNT         = 504;
+  localparam int PASS_CYCLES        = 132;
+  localparam int DRAIN_SPACING      = 4;
+  localparam int PIPELINE_CYCLES    = 35;
+  localparam int EXTRACT_DONE_EDGES = 36;
+
+  // Edges from the one that samples search_start to the last bank write
+  function automatic int search_schedule_cycles();
+    int passes;
+    int entries;
+    passes = (CELL_COUNT + lanes - 1) / lanes;
+    entries = 4 * (CELL_COUNT - (passes - 1) * lanes);
+    return PASS_CYCLES * passes + DRAIN_SPACING * (entries - 1) + PIPELINE_CYCLES;
+  endfunction
+
+  // Count of a completion record from the strobe that ends subframe 9 and the edge that
+  // took its last sample. The documents fix the start to the edge only when extract_done
+  // is the later event, so a strobe after it gives no figure (-1).
+  function automatic longint schedule_count(longint strobe_cycle, longint last_sample_cycle);
+    longint done_cycle;
+    if (last_sample_cycle < 0)
+      return -1;
+    done_cycle = last_sample_cycle + EXTRACT_DONE_EDGES;
+    if (done_cycle < strobe_cycle + 2)
+      return -1;
+    return done_cycle + 2 + search_schedule_cycles() - strobe_cycle;
   endfunction
 
   // Long waits sleep to the middle of the last cycle instead of waking at every edge
@@ -313,8 +344,11 @@ module ntn_sync_engine_tb;
     if (subframe_index == 9 && subframe9_samples >= SUBFRAME9_SAMPLES) begin
       last_sf9_end_cycle = cycle;
       sf9_end_history.push_back(cycle);
-      if (sf9_end_history.size() > 64)
+      sf9_count_history.push_back(schedule_count(cycle, last_sf9_sample_cycle));
+      if (sf9_end_history.size() > 64) begin
         void'(sf9_end_history.pop_front());
+        void'(sf9_count_history.pop_front());
+      end
       sf9_end_count++;
     end
     if (frame)
@@ -337,9 +371,13 @@ module ntn_sync_engine_tb;
     end
   endfunction
 
+  // Called before the edge that takes the sample
   function automatic void track_sample();
-    if (subframe_index == 9)
+    if (subframe_index == 9) begin
       subframe9_samples++;
+      if (subframe9_samples == SUBFRAME9_SAMPLES)
+        last_sf9_sample_cycle = clk_cycle + 1;
+    end
   endfunction
 
   function automatic void reset_stream_tracking();
@@ -347,7 +385,9 @@ module ntn_sync_engine_tb;
     subframe9_samples = 0;
     prediction_pending = 1'b0;
     last_sf9_end_cycle = -1;
+    last_sf9_sample_cycle = -1;
     sf9_end_history.delete();
+    sf9_count_history.delete();
     nco_requests.delete();
   endfunction
 
@@ -504,9 +544,23 @@ module ntn_sync_engine_tb;
     return -1;
   endfunction
 
+  // Count of the subframe 9 end that the record belongs to. A record that waited in
+  // the queue goes with the last end whose search could be over by then.
+  function automatic longint count_for_record(record_t item);
+    for (int index = sf9_end_history.size() - 1; index >= 0; index--) begin
+      if (item.after_idle && sf9_end_history[index] <= item.presented_cycle)
+        return sf9_count_history[index];
+      if (!item.after_idle && sf9_count_history[index] >= 0 &&
+          sf9_end_history[index] + sf9_count_history[index] < item.presented_cycle)
+        return sf9_count_history[index];
+    end
+    return -2;
+  endfunction
+
   function automatic void check_completion(record_t item);
     completion_t entry;
     int relation;
+    longint expected;
     entry.capture = item.word0[27:25];
     entry.cycles = item.word0[15:0];
     entry.seen_cycle = item.presented_cycle;
@@ -515,6 +569,16 @@ module ntn_sync_engine_tb;
     entry.measured = 0;
     if (item.word0[24:16] != 0)
       fail($sformatf("completion record 0x%08h: bits 24:16 not 0", item.word0));
+
+    expected = count_for_record(item);
+    if (expected == -2)
+      fail($sformatf("capture %0d: completion record with no complete subframe 9 before it", entry.capture));
+    else if (expected < 0)
+      fail($sformatf("capture %0d: its subframe 9 ended after extract_done, so the schedule gives no count",
+                     entry.capture));
+    else if (longint'(entry.cycles) != expected)
+      fail($sformatf("capture %0d: completion record counts %0d search cycles, the search schedule %0d",
+                     entry.capture, entry.cycles, expected));
     if (lanes_known && int'(entry.cycles) * lanes > SEARCH_BUDGET)
       fail($sformatf("capture %0d: search of %0d cycles over the bound 70,200 / %0d = %0d",
                      entry.capture, entry.cycles, lanes, search_budget()));
@@ -1451,9 +1515,11 @@ module ntn_sync_engine_tb;
   // -------------------------------------------------------------------------
 
   task automatic run_result_port();
-    logic [31:0] data;
+    logic [31:0] peak_cell;
+    logic [31:0] peak_metric;
     int first;
     int window_end_count;
+    int restart_count;
 
     write_staged_set(0);
     commit_and_wait("result_port setup");
@@ -1514,9 +1580,10 @@ module ntn_sync_engine_tb;
         window_end_count = sf9_end_count;
         hclk_wait(8);
         ahb.expect_read(IRQ_STATUS, 1 << IRQ_RESULT_OVERFLOW, 1 << IRQ_RESULT_OVERFLOW);
-        reg_read(PEAK_CELL, data);
-        if (data[8:0] > 503)
-          fail($sformatf("PEAK_CELL 0x%0h: cell ID over 503", data));
+        reg_read(PEAK_CELL, peak_cell);
+        reg_read(PEAK_METRIC, peak_metric);
+        if (peak_cell[8:0] > 503)
+          fail($sformatf("PEAK_CELL 0x%0h: cell ID over 503", peak_cell));
 
         // release the port: captures 1 to 3 and nothing of the peak
         @(negedge clk);
@@ -1552,8 +1619,16 @@ module ntn_sync_engine_tb;
         reg_write(IRQ_ENABLE, 32'h7);
         reg_write(IRQ_STATUS, 32'h7);
 
-        // the next window starts at the frame strobe after the sweep; stop in its first search
-        while (!(sf9_end_count == window_end_count + 2))
+        // the next window starts at the frame strobe after the sweep; stop in its sweep
+        while (!(sf9_end_count == window_end_count + 9))
+          @(stream_event);
+        stop_in_sweep(peak_cell, peak_metric);
+
+        // a new window after START; stop in its first search
+        reg_write(CMD, CMD_START);
+        wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, "START after the stopped sweep");
+        restart_count = sf9_end_count;
+        while (!(sf9_end_count == restart_count + 2))
           @(stream_event);
         clk_wait(100);
         reg_write(CMD, CMD_STOP);
@@ -1564,15 +1639,55 @@ module ntn_sync_engine_tb;
     join
 
     // the stopped search still completes, and nothing follows
-    if (results.records.size() != first + 5)
-      fail($sformatf("%0d records in the run, expected 4 of the first window and 1 of the stopped one",
+    if (results.records.size() != first + 13) begin
+      fail($sformatf("%0d records in the run, expected 4 and 8 of the two windows and 1 of the stopped search",
                      results.records.size() - first));
-    else if (results.records[first + 4].kind != RECORD_COMPLETION || results.records[first + 4].word0[27:25] != 0)
-      fail($sformatf("record of the stopped search is 0x%08h", results.records[first + 4].word0));
+    end else begin
+      for (int index = 0; index < 8; index++)
+        if (results.records[first + 4 + index].kind != RECORD_COMPLETION ||
+            results.records[first + 4 + index].word0[27:25] != index)
+          fail($sformatf("record %0d of the second window is 0x%08h", index, results.records[first + 4 + index].word0));
+      if (results.records[first + 12].kind != RECORD_COMPLETION || results.records[first + 12].word0[27:25] != 0)
+        fail($sformatf("record of the stopped search is 0x%08h", results.records[first + 12].word0));
+    end
     ahb.expect_read(IRQ_STATUS, 1 << IRQ_CAPTURE_DONE, 32'h7);
     ahb.expect_read(STATUS, 0, (1 << ST_RUNNING) | (1 << ST_SEARCHING) | (1 << ST_RESULT_OVERFLOW));
     if (results.stalled_cycles == 0)
       fail("result_port: no stall met a valid word");
+  endtask
+
+  // STOP in the sweep after capture 7. The sweep finishes, but no peak record is made
+  // and PEAK_CELL, PEAK_METRIC and WINDOW_DONE keep the last window's state.
+  localparam int SWEEP_STOP_DELAY = 4000;
+  localparam int PEAK_AFTER_LAST  = 16500;
+
+  task automatic stop_in_sweep(logic [31:0] peak_cell, logic [31:0] peak_metric);
+    int     peaks_before;
+    longint limit;
+    longint last_seen;
+
+    limit = clk_cycle + search_budget() + 100;
+    while (!(completions.size() != 0 && completions[completions.size() - 1].capture == 7 &&
+             completions[completions.size() - 1].seen_cycle >= last_sf9_end_cycle) && clk_cycle < limit)
+      clk_wait(16);
+    if (clk_cycle >= limit) begin
+      fail("second window: no completion record of capture 7");
+      return;
+    end
+    last_seen = completions[completions.size() - 1].seen_cycle;
+    peaks_before = peak_records;
+    ahb.expect_read(IRQ_STATUS, 0, 1 << IRQ_WINDOW_DONE);
+
+    wait_clk_cycle(last_seen + SWEEP_STOP_DELAY);
+    reg_write(CMD, CMD_STOP);
+    wait_status(1 << ST_RUNNING, 0, 10, "STOP during the sweep");
+    wait_clk_cycle(last_seen + PEAK_AFTER_LAST + 200);
+
+    if (peak_records != peaks_before)
+      fail("peak record made by a sweep that STOP interrupted");
+    ahb.expect_read(IRQ_STATUS, 0, 1 << IRQ_WINDOW_DONE);
+    ahb.expect_read(PEAK_CELL, peak_cell, 32'h1FFF);
+    ahb.expect_read(PEAK_METRIC, peak_metric);
   endtask
 
   task automatic wait_irq_bit(int bit_index, int limit_clk, string what);
