@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
 # bank_regions.tcl : fence regions for each bank pair's own logic
 # -----------------------------------------------------------------------------
-# Sourced by place.tcl before global placement. The fences bind at
-# legalization only. Given them as groups, the global placer took each
-# fence's free area as negative (GPL-0302, density -0.02) and diverged
-# (GPL-0307), so it places every cell freely and the detailed placer moves
-# each bank's cells into its fence and all others out.
+# Sourced by place.tcl after global placement. The fences bind at
+# legalization only. Given them before, the global placer took each fence's
+# free area as negative (GPL-0302, density -0.02) and diverged (GPL-0307),
+# so it places every cell freely and the detailed placer moves each bank's
+# cells into its fence and all others out.
 #
 # Without these regions the placer spread the update logic of one bank over
 # other pairs' channels, and a net between two channels of the west column
@@ -156,6 +156,8 @@ foreach lower $banks {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $x1 $y1 $x2 $y2
+    # The detailed placer takes a region's cells from its group
+    set group [odb::dbGroup_create $region $name]
 
     set cells 0
     set area 0.0
@@ -165,6 +167,7 @@ foreach lower $banks {
         }
         foreach inst [dict get $members $bank] {
             $region addInst $inst
+            $group addInst $inst
             incr cells
             set master [$inst getMaster]
             set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

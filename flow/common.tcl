@@ -101,3 +101,60 @@ proc route_with_antenna_rounds {stage} {
     detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
     antenna_rounds $stage 3
 }
+
+# Every legalization keeps the bank pair fences of placement. Cells added
+# since then (tree, repair and hold buffers) join the fence whose cells they
+# alone drive, so that the detailed placer keeps them beside their loads.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    if {[llength [$block getRegions]] == 0} {
+        return
+    }
+    set joined 1
+    set total 0
+    while {$joined > 0} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set fence ""
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    set fence none
+                }
+                foreach load [$net getITerms] {
+                    if {[$load getInst] eq $inst} {
+                        continue
+                    }
+                    set region [[$load getInst] getRegion]
+                    set name [expr {$region eq "NULL" ? "none" : [$region getName]}]
+                    if {$fence eq ""} {
+                        set fence $name
+                    } elseif {$fence ne $name} {
+                        set fence none
+                    }
+                }
+            }
+            if {$fence ni {"" none}} {
+                set region [$block findRegion $fence]
+                $region addInst $inst
+                [lindex [$region getGroups] 0] addInst $inst
+                incr joined
+            }
+        }
+        incr total $joined
+    }
+    puts "fences: $total new cells joined their bank pair's fence"
+}
+
+# A buffer that repair put deep in a fence and that does not join it must
+# leave by the channel's mouth, up to the channel's length away
+proc legalize {} {
+    join_fences
+    detailed_placement -max_displacement {2000 1200}
+}

@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     $gate setLocation $pin_x $gate_y
     puts [format "cts: %-32s moved to (%.1f %.1f)" [$gate getName] [expr {$pin_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
 }
-detailed_placement
+legalize
 
 # =============================================================================
 # SRAM clock pins off the tree
@@ -234,7 +234,7 @@ dict for {name net} $srams {
         $pin connect $branch
     }
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # =============================================================================
@@ -290,7 +290,7 @@ for {set round 0} {$round < 2} {incr round} {
     if {!$changed} {
         break
     }
-    detailed_placement
+    legalize
     estimate_parasitics -placement
 }
 puts "cts: $sram_buffers SRAM clock buffers, $delay_buffers delay buffers ahead of gated branches"
@@ -430,7 +430,7 @@ for {set round 0} {$round < 3} {incr round} {
             $iterm connect $branch
         }
     }
-    detailed_placement
+    legalize
     estimate_parasitics -placement
 }
 
@@ -462,7 +462,7 @@ report_port_skew $port_pins
 # =============================================================================
 # Legalization and timing repair
 # =============================================================================
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Port budgets count from the mean register arrival, which exists only now
@@ -477,7 +477,7 @@ set before_repair [llength [$block getInsts]]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 puts "cts: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
 
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

@@ -46,7 +46,7 @@ proc legalize_changed {before} {
         }
     }
     puts "eco: [llength $changed] cells added or resized"
-    detailed_placement
+    legalize
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED

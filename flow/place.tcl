@@ -24,11 +24,6 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # =============================================================================
-# Bank pair fences
-# =============================================================================
-source [file dirname [info script]]/bank_regions.tcl
-
-# =============================================================================
 # Global placement
 # =============================================================================
 set density 0.60
@@ -44,14 +39,19 @@ global_placement {*}$placement_options
 source [file dirname [info script]]/scan_stitch.tcl
 
 # =============================================================================
+# Bank pair fences
+# =============================================================================
+# A bank's cells that the global placer left in another channel move the
+# length of the column into their own fence, and all other cells move out
+source [file dirname [info script]]/bank_regions.tcl
+legalize
+
+# =============================================================================
 # Repair and legalization
 # =============================================================================
 estimate_parasitics -placement
 repair_design
-
-# A bank's cells that the global placer left in another channel move the
-# length of the column into their own fence
-detailed_placement -max_displacement {2000 1200}
+legalize
 check_placement -verbose
 
 # New buffers and tie cells join the supply nets by the grid's rules

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route: $diodes antenna cells at SRAM pins and their loads"
-detailed_placement
+legalize
 global_connect
 
 # Soft blockages keep the channel mouths free of logic at placement, and
@@ -109,7 +109,7 @@ set hold_margin 0.05
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_repair.rpt
 
 # Nets that the repair added or rerouted get their own antenna pass
