@@ -103,8 +103,9 @@ proc route_with_antenna_rounds {stage} {
 }
 
 # Every legalization keeps the bank pair fences of placement. Cells added
-# since then (tree, repair and hold buffers) join the fence whose cells they
-# alone drive, so that the detailed placer keeps them beside their loads.
+# since then (tree, repair and hold buffers), and registers that feed only
+# one pair's logic, join the fence whose cells they alone drive, so that the
+# detailed placer keeps them beside their loads. Scan inputs do not count.
 proc join_fences {} {
     set block [ord::get_db_block]
     if {[llength [$block getRegions]] == 0} {
@@ -128,7 +129,7 @@ proc join_fences {} {
                     set fence none
                 }
                 foreach load [$net getITerms] {
-                    if {[$load getInst] eq $inst} {
+                    if {[$load getInst] eq $inst || [[$load getMTerm] getName] eq "SCD"} {
                         continue
                     }
                     set region [[$load getInst] getRegion]

@@ -34,17 +34,19 @@ if {$::env(TIMING_DRIVEN)} {
 global_placement {*}$placement_options
 
 # =============================================================================
-# Scan chains
-# =============================================================================
-source [file dirname [info script]]/scan_stitch.tcl
-
-# =============================================================================
 # Bank pair fences
 # =============================================================================
 # A bank's cells that the global placer left in another channel move the
 # length of the column into their own fence, and all other cells move out
 source [file dirname [info script]]/bank_regions.tcl
 legalize
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+# Stitched once every cell is in or out of its fence, since a chain ordered
+# before that move ran 0.35 m longer in revision A
+source [file dirname [info script]]/scan_stitch.tcl
 
 # =============================================================================
 # Repair and legalization
