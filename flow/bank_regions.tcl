@@ -16,6 +16,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  20.0
+set mouth_reach 150.0
 
 # =============================================================================
 # Owner of every register and macro
@@ -125,8 +126,8 @@ foreach inst [$block getInsts] {
 # One fence for each facing pair
 # =============================================================================
 # Pairs are found by query: two banks of one column, MX below R0. The fence
-# is the channel between their halos, from the core edge to the column's
-# halo, and holds both banks' logic.
+# is the channel between their halos, from the core edge to the halo on the
+# mouth's side and 150 um beyond, and holds both banks' logic.
 set banks {}
 dict for {name bank} $macro_bank {
     set box [[$block findInst $name] getBBox]
@@ -148,8 +149,17 @@ foreach lower $banks {
         continue
     }
     lassign [lindex $above 0] upper_bank ux1 uy1 ux2 uy2 upper_orient
-    set x1 [expr {max([$core xMin], $lx1 - round($halo * $dbu))}]
-    set x2 [expr {min([$core xMax], $lx2 + round($halo * $dbu))}]
+    # The fence reaches past the channel's mouth into the centre of the arm,
+    # where the placer puts the bank logic nearest the crossbar
+    set x1 [expr {$lx1 - round($halo * $dbu)}]
+    set x2 [expr {$lx2 + round($halo * $dbu)}]
+    if {$lx1 - [$core xMin] < [$core xMax] - $lx2} {
+        set x2 [expr {$x2 + round($mouth_reach * $dbu)}]
+    } else {
+        set x1 [expr {$x1 - round($mouth_reach * $dbu)}]
+    }
+    set x1 [expr {max([$core xMin], $x1)}]
+    set x2 [expr {min([$core xMax], $x2)}]
     set y1 [expr {$ly2 + round($halo * $dbu)}]
     set y2 [expr {$uy1 - round($halo * $dbu)}]
     set name "bank_pair_${lower_bank}_${upper_bank}"
