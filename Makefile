@@ -94,10 +94,13 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/6_route.log
 	@test -f $@
 
-# The ECO stage repairs extracted timing on the routed database, routes it
-# again in detail and writes final.odb, final.def and final.spef. ECO=0
+# The ECO stage repairs extracted timing on the routed database, routes the
+# changed nets again (ECO_ROUTE=incremental) or the whole design
+# (ECO_ROUTE=full), and writes final.odb, final.def and final.spef. ECO=0
 # takes the routing stage's database as final instead.
-ECO ?= 1
+ECO       ?= 1
+ECO_ROUTE ?= incremental
+export ECO_ROUTE
 
 $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl flow/corners.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/6_extract.log

@@ -11,11 +11,14 @@ load_func_timing
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Two ways to route the repair. "full" removes every wire and routes the
-# design again from a fresh global route, on which the repair is timed.
-# "incremental" keeps the routed wires, times the repair on the extracted
-# parasitics and routes only the nets of cells that changed or moved.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+# Two ways to route the repair. "incremental" keeps the routed wires, times
+# the repair on the extracted parasitics and routes only the nets of cells
+# that changed or moved. "full" removes every wire and routes the design
+# again from a fresh global route, on which the repair is timed. A full
+# global route on kept wires rewrites every net's guides, and the router
+# then stopped at about 17,000 violations, so the incremental way starts the
+# global router incrementally and leaves the other nets' guides alone.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 if {$eco_route ni {full incremental}} {
     error "eco: ECO_ROUTE is '$eco_route', not full or incremental"
 }
