@@ -11,12 +11,11 @@
 # other pairs' channels, and a net between two channels of the west column
 # can only run east round the banks (Metal5, the one layer over them, runs
 # east to west). Each channel therefore holds the logic of its own two banks
-# and nothing else, and every other cell stays out of it.
+# and no cell that connects to another pair.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  20.0
-set mouth_reach 150.0
 
 # =============================================================================
 # Owner of every register and macro
@@ -110,32 +109,21 @@ proc owner_of {inst} {
     return $owner
 }
 
-set members {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
-    set owner [owner_of $inst]
-    if {$owner ne "other"} {
-        dict lappend members $owner $inst
-    }
-}
-
 # =============================================================================
-# One fence for each facing pair
+# Facing pairs and their fences
 # =============================================================================
 # Pairs are found by query: two banks of one column, MX below R0. The fence
 # is the channel between their halos, from the core edge to the halo on the
-# mouth's side and 150 um beyond, and holds both banks' logic.
+# mouth's side. A fence reaching 150 um past the mouth pushed other logic
+# out of the centre and cost revision B 0.5 ns of setup at the clock tree.
 set banks {}
 dict for {name bank} $macro_bank {
     set box [[$block findInst $name] getBBox]
     lappend banks [list $bank [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$block findInst $name] getOrient]]
 }
 set banks [lsort -integer -index 2 [lsort -integer -index 1 $banks]]
-set core [$block getCoreArea]
-set fenced 0
+set core  [$block getCoreArea]
+set pairs {}
 foreach lower $banks {
     lassign $lower lower_bank lx1 ly1 lx2 ly2 lower_orient
     if {$lower_orient ne "MX"} {
@@ -149,46 +137,132 @@ foreach lower $banks {
         continue
     }
     lassign [lindex $above 0] upper_bank ux1 uy1 ux2 uy2 upper_orient
-    # The fence reaches past the channel's mouth into the centre of the arm,
-    # where the placer puts the bank logic nearest the crossbar
-    set x1 [expr {$lx1 - round($halo * $dbu)}]
-    set x2 [expr {$lx2 + round($halo * $dbu)}]
-    if {$lx1 - [$core xMin] < [$core xMax] - $lx2} {
-        set x2 [expr {$x2 + round($mouth_reach * $dbu)}]
-    } else {
-        set x1 [expr {$x1 - round($mouth_reach * $dbu)}]
-    }
-    set x1 [expr {max([$core xMin], $x1)}]
-    set x2 [expr {min([$core xMax], $x2)}]
+    set x1 [expr {max([$core xMin], $lx1 - round($halo * $dbu))}]
+    set x2 [expr {min([$core xMax], $lx2 + round($halo * $dbu))}]
     set y1 [expr {$ly2 + round($halo * $dbu)}]
     set y2 [expr {$uy1 - round($halo * $dbu)}]
-    set name "bank_pair_${lower_bank}_${upper_bank}"
-    set region [odb::dbRegion_create $block $name]
+    set pair "bank_pair_${lower_bank}_${upper_bank}"
+    dict set pairs $pair [list $x1 $y1 $x2 $y2]
+    dict set pair_of_bank $lower_bank $pair
+    dict set pair_of_bank $upper_bank $pair
+}
+if {[dict size $pairs] != 4} {
+    error "bank_regions: found [dict size $pairs] facing bank pairs, expected 4"
+}
+
+# =============================================================================
+# Members of each fence
+# =============================================================================
+# The logic of a pair's two banks, and every other cell that the global
+# placer put inside the fence unless it connects to another pair's cells.
+# Only cells that join two pairs, such as the sweep return mux, move out.
+set member {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set owner [owner_of $inst]
+    if {$owner ne "other"} {
+        dict set member [$inst getName] [dict get $pair_of_bank $owner]
+    }
+}
+set owned [dict size $member]
+
+proc pair_at {inst} {
+    global pairs
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {pair fence} $pairs {
+        lassign $fence x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return $pair
+        }
+    }
+    return ""
+}
+
+# Pairs of the cells that share a net with this one, scan inputs and
+# broadcast nets left out
+proc neighbour_pairs {inst} {
+    global member
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] > 32} {
+            continue
+        }
+        foreach other $loads {
+            set name [[$other getInst] getName]
+            if {[dict exists $member $name] && [[$other getMTerm] getName] ne "SCD"} {
+                dict set found [dict get $member $name] 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $member [$inst getName]]} {
+        continue
+    }
+    set pair [pair_at $inst]
+    if {$pair ne ""} {
+        lappend placed [list $inst $pair]
+    }
+}
+foreach entry $placed {
+    lassign $entry inst pair
+    if {[lsearch -exact -not [neighbour_pairs $inst] $pair] < 0} {
+        dict set member [$inst getName] $pair
+    }
+}
+set dropped 1
+while {$dropped > 0} {
+    set dropped 0
+    foreach entry $placed {
+        lassign $entry inst pair
+        set name [$inst getName]
+        if {[dict exists $member $name] && [lsearch -exact -not [neighbour_pairs $inst] $pair] >= 0} {
+            dict unset member $name
+            incr dropped
+        }
+    }
+}
+puts "bank_regions: $owned cells by their fan-out, [expr {[dict size $member] - $owned}] more where the global placer put them"
+
+# =============================================================================
+# Regions
+# =============================================================================
+dict for {pair fence} $pairs {
+    lassign $fence x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $pair]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     # The detailed placer takes a region's cells from its group
-    set group [odb::dbGroup_create $region $name]
-
+    set group [odb::dbGroup_create $region $pair]
     set cells 0
     set area 0.0
-    foreach bank [list $lower_bank $upper_bank] {
-        if {![dict exists $members $bank]} {
+    dict for {name owner} $member {
+        if {$owner ne $pair} {
             continue
         }
-        foreach inst [dict get $members $bank] {
-            $region addInst $inst
-            $group addInst $inst
-            incr cells
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        }
+        set inst [$block findInst $name]
+        $region addInst $inst
+        $group addInst $inst
+        incr cells
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     set region_area [expr {double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
     puts [format "bank_regions: %-18s (%8.2f %8.2f) to (%8.2f %8.2f) %5d cells %8.0f um2, %4.1f %% of the fence" \
-              $name [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+              $pair [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
               [expr {$y2 / double($dbu)}] $cells $area [expr {100.0 * $area / $region_area}]]
-    incr fenced
-}
-if {$fenced != 4} {
-    error "bank_regions: found $fenced facing bank pairs, expected 4"
 }

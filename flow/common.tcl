@@ -119,21 +119,36 @@ proc join_fences {} {
             if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
                 continue
             }
+            # The fence of every load, and no other fence on any pin
             set fence ""
+            set loads 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getName] eq "SCD"} {
                     continue
                 }
-                if {[llength [$net getBTerms]] > 0} {
+                set output [$iterm isOutputSignal]
+                if {$output && [llength [$net getBTerms]] > 0} {
                     set fence none
                 }
-                foreach load [$net getITerms] {
-                    if {[$load getInst] eq $inst || [[$load getMTerm] getName] eq "SCD"} {
+                if {!$output && [llength [$net getITerms]] > 32} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst || [[$other getMTerm] getName] eq "SCD"} {
                         continue
                     }
-                    set region [[$load getInst] getRegion]
-                    set name [expr {$region eq "NULL" ? "none" : [$region getName]}]
+                    set region [[$other getInst] getRegion]
+                    if {$region eq "NULL"} {
+                        if {$output} {
+                            set fence none
+                        }
+                        continue
+                    }
+                    if {$output} {
+                        incr loads
+                    }
+                    set name [$region getName]
                     if {$fence eq ""} {
                         set fence $name
                     } elseif {$fence ne $name} {
@@ -141,7 +156,7 @@ proc join_fences {} {
                     }
                 }
             }
-            if {$fence ni {"" none}} {
+            if {$loads > 0 && $fence ni {"" none}} {
                 set region [$block findRegion $fence]
                 $region addInst $inst
                 [lindex [$region getGroups] 0] addInst $inst
