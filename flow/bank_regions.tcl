@@ -153,10 +153,12 @@ if {[dict size $pairs] != 4} {
 # =============================================================================
 # Members of each fence
 # =============================================================================
-# The logic of a pair's two banks, and every other cell that the global
-# placer put inside the fence unless it connects to another pair's cells.
-# Only cells that join two pairs, such as the sweep return mux, move out.
-set member {}
+# Every cell that the global placer put inside a pair's fence stays there,
+# unless it connects to a cell of another pair. A cell belongs to a pair by
+# its fan-out (above) or by the fence it lies in. Only cells that join two
+# pairs, such as the sweep return mux, move out, and the fences otherwise
+# hold the placement that the global placer found.
+set owner_pair {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -164,10 +166,9 @@ foreach inst [$block getInsts] {
     }
     set owner [owner_of $inst]
     if {$owner ne "other"} {
-        dict set member [$inst getName] [dict get $pair_of_bank $owner]
+        dict set owner_pair [$inst getName] [dict get $pair_of_bank $owner]
     }
 }
-set owned [dict size $member]
 
 proc pair_at {inst} {
     global pairs
@@ -186,45 +187,47 @@ proc pair_at {inst} {
 # Pairs of the cells that share a net with this one, scan inputs and
 # broadcast nets left out
 proc neighbour_pairs {inst} {
-    global member
+    global member owner_pair
     set found {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "SCD"} {
             continue
         }
-        set loads [$net getITerms]
-        if {[llength $loads] > 32} {
+        set pins [$net getITerms]
+        if {[llength $pins] > 32} {
             continue
         }
-        foreach other $loads {
+        foreach other $pins {
             set name [[$other getInst] getName]
-            if {[dict exists $member $name] && [[$other getMTerm] getName] ne "SCD"} {
+            if {[$other getInst] eq $inst || [[$other getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            if {[dict exists $member $name]} {
                 dict set found [dict get $member $name] 1
+            } elseif {[dict exists $owner_pair $name]} {
+                dict set found [dict get $owner_pair $name] 1
             }
         }
     }
     return [dict keys $found]
 }
 
+set member {}
 set placed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $member [$inst getName]]} {
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
         continue
     }
     set pair [pair_at $inst]
     if {$pair ne ""} {
         lappend placed [list $inst $pair]
-    }
-}
-foreach entry $placed {
-    lassign $entry inst pair
-    if {[lsearch -exact -not [neighbour_pairs $inst] $pair] < 0} {
         dict set member [$inst getName] $pair
     }
 }
 set dropped 1
+set moved 0
 while {$dropped > 0} {
     set dropped 0
     foreach entry $placed {
@@ -235,8 +238,9 @@ while {$dropped > 0} {
             incr dropped
         }
     }
+    incr moved $dropped
 }
-puts "bank_regions: $owned cells by their fan-out, [expr {[dict size $member] - $owned}] more where the global placer put them"
+puts "bank_regions: [dict size $member] cells stay in their fence, $moved that connect to another pair move out"
 
 # =============================================================================
 # Regions
