@@ -257,3 +257,31 @@ and the reset synchronizers are bypassed while ``test_mode`` is 1. The SRAMs
 are not in the chains, and their BIST ports are tied inactive. The chains are
 stitched after placement, so their order follows the layout, and their
 lengths are reported in the run record of each layout.
+
+Each revision stitches its chains in its own placement, so revision B's
+chain order differs from revision A's and each revision needs its own test
+patterns. In a trial on the layouts of run signoff_2, 8,323 registers of
+revision B had a scan input other than revision A's. Keeping revision A's
+order in revision B is an open item.
+
+9 Open items
+============
+
+The block is not signed off. The items below were open at the last run
+that measured them.
+
+=============================  ==========================================  ==================
+Item                           Status                                      Run
+=============================  ==========================================  ==================
+setup and hold                 met by the flow of route_5 with the         eco_3
+                               incremental ECO stage (+0.023 ns setup,
+                               +0.032 ns hold, sign-off's own figures);
+                               the flow with bank pair fences is not yet
+                               closed
+slew and capacitance           10 slew and 6 capacitance pins over at      eco_3
+                               slow, on the bank clock gates' enable net
+Metal1 spacing (M1.e)          one marker in revision B's old outline;     signoff_2
+                               the Metal1 ring round the SRAMs is not yet
+                               checked by DRC in the narrowed outline
+scan order of revision B       differs from revision A's                   trial on signoff_2
+=============================  ==========================================  ==================
