@@ -30,6 +30,10 @@ eco_1 A     7d652be   ECO        -0.761      -12.23  +0.081  0         0    \-  
 route_5 A   f36fc7c   routed     -0.102      -0.427  -0.020  0         0    \-                route_5.rst
 eco_2 A     f36fc7c   ECO, GR    +0.083      0.000   +0.051  \-        0    \-                eco_2.rst
 views_1 A   (work)    views      -1.240      \-      -0.156  \-        \-   \-                views_1.rst
+eco_3 A     61f125a   ECO        +0.023      0.000   +0.032  \-        0    \-                eco_3.rst
+mutants_2   (work)    mutants    \-          \-      \-      \-        \-   \-                mutants_2.rst
+fence_1 A   a18dec2   clock tree -2.524      -54.8   +0.051  \-        \-   \-                fence_1.rst
+fence_1 B   a18dec2   clock tree -3.891      -129    +0.042  \-        \-   \-                fence_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -46,3 +50,6 @@ The RTL was frozen at commit ``4c9dda1``, after the crossings check of run
 ``signoff_0`` called for a register on STATUS.SEARCHING. The outline was
 frozen with it at 935,717 um^2 of synthesized cells (W 2739.84 um,
 H 1712.34 um). Runs route_3 and later use that netlist.
+
+The figures of eco_3 are sign-off's, on the ECO stage's database of route_5
+A. Those of fence_1 are the flow's at the clock tree stage.

@@ -69,16 +69,55 @@ the chains ran through cells that then moved out of the channels.
 3 Results
 =========
 
-The placements of commit ``0730da2`` (attempt 4) gave::
+The placements of commit ``a18dec2`` (attempt 5) logged::
 
-    bank_regions: 13015 cells by their fan-out, 1394 more where the global placer put them
-    delta HPWL                   21 %
-    check_floorplan: 3 column channels: 0 nets driven across channels, 19 broadcasts into several, 4 scan hops
+    bank_regions: 11312 cells stay in their fence, 207 that connect to another pair move out
+    delta HPWL                   22 %
+    check_floorplan: 3 column channels: 0 nets driven across channels, 0 broadcasts into several, 4 scan hops
     check_floorplan: PASS
 
 and for revision B::
 
-    bank_regions: 12994 cells by their fan-out, 1589 more where the global placer put them
+    bank_regions: 12508 cells stay in their fence, 210 that connect to another pair move out
+    delta HPWL                   24 %
     check_floorplan: revision B strip 297.76 um, free area 88.9 % of revision A's
-    check_floorplan: 3 column channels: 0 nets driven across channels, 13 broadcasts into several, 4 scan hops
+    check_floorplan: 3 column channels: 0 nets driven across channels, 0 broadcasts into several, 5 scan hops
     check_floorplan: PASS
+
+The clock tree stage then gave the figures in the table below, against run
+``route_5`` on the same netlist without fences.
+
+=====================================  ==================  ==================  ==================
+Item                                   route_5 A           fence_1 A           fence_1 B
+=====================================  ==================  ==================  ==================
+legalization after global placement    +5% HPWL            +22% HPWL           +24% HPWL
+setup WNS / TNS before repair (ns)     -0.325 / -33.9      -4.806 / -380       -4.176 / -1,622
+setup WNS / TNS after repair (ns)      +0.014 / 0.000      -2.524 / -54.8      -3.891 / -129
+hold WNS after repair (ns)             +0.073              +0.051              +0.042
+port registers, slow (ns of mean)      0.301               0.316               0.512 (1 over)
+=====================================  ==================  ==================  ==================
+
+4 Diagnosis and what is left
+============================
+
+The fences remove every net between channels, which is what the floorplan
+check asks, but the placement around them is poor. The HPWL figure of the
+unfenced placement is too small for the nets that it drew straight over
+the banks, so the legalization's growth overstates the cost, but the clock
+tree stage shows it: paths inside the fenced pairs (for example bank 6's
+forwarding compare, with 0.6 to 0.9 ns on single gates) and the reset
+distribution into the fences are far slower than before. The global placer
+placed every cell without seeing the fences, because its region mode takes
+each fence's free area as negative and diverges; the detailed placer alone
+cannot rebuild the placement around them. The repair makes it worse: in revision B setup repair
+reached -0.52 ns and the hold repair that follows in the same command left
+-3.891 ns, as it did in attempt 4 with chains of buf_1 on setup paths. A
+placer that sees the fences, or an incremental global placement after the
+fences bind, is the next attempt, with hold repaired apart from setup. Revision A was left running into the routing stage, and revision B
+was stopped after the clock tree to free the machine.
+
+5 Not checked
+=============
+
+Neither revision with fences was routed, extracted or signed off in this
+run.
