@@ -756,6 +756,7 @@ Run                     What it shows
                         predictor run and at points between
 ``test=result_port``    ``result_ready`` low for longer than a window, whole
                         records dropped, overflow bit sticky, STOP in a search
+                        and STOP during a window's sweep
 ``test=reset_clk``      ``rst_n`` alone at 100 ns and at random moments in mid-
                         traffic, first sample on the fourth edge after it
 ``test=reset_ahb``      ``hresetn`` alone for 2 to 6 cycles at random moments,
