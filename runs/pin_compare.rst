@@ -159,3 +159,19 @@ boxes are compared. The check compares geometry against the reference and
 does not apply the absolute placement rules of "ntn_sync_engine: Integration
 Notes", section 4, such as the 50 um clearance of the north pins from the
 revision B edge, which ``scripts/check_floorplan.tcl`` covers.
+
+5 Narrowed outline
+==================
+
+After revision B's strip was widened to 297.60 um, the script compared the
+placed databases of run ``fence_1`` (commit ``a18dec2``,
+``REFERENCE=build/a/4_place.odb REVISED=build/b/4_place.odb``)::
+
+    Terminals: 222 in REFERENCE, 222 in REVISED, east edge moved by -297.600 um, revised core edge at x = 2436.960 um
+    north         127        127                0         0
+    east           25          0               25         0
+    VDD              45       40         40        5     0         0
+    compare_pins: PASS (222 terminals, east pins moved by -297.600 um)
+
+The final databases of the narrowed outline were not compared, since
+neither revision has been routed in it yet.
