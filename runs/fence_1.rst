@@ -113,8 +113,11 @@ cannot rebuild the placement around them. The repair makes it worse: in revision
 reached -0.52 ns and the hold repair that follows in the same command left
 -3.891 ns, as it did in attempt 4 with chains of buf_1 on setup paths. A
 placer that sees the fences, or an incremental global placement after the
-fences bind, is the next attempt, with hold repaired apart from setup. Revision A was left running into the routing stage, and revision B
-was stopped after the clock tree to free the machine.
+fences bind, is the next attempt, with hold repaired apart from setup. Revision A went on into the routing stage, where the first global route
+was still removing overflow at extra iteration 44 of 50 after 40 minutes
+(``GRT-0101 Running extra iterations to remove overflow``), against none
+needed in ``route_5``. It was stopped there as not converging. Revision B
+was stopped after the clock tree stage.
 
 5 Not checked
 =============
