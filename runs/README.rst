@@ -32,8 +32,8 @@ eco_2 A     f36fc7c   ECO, GR    +0.083      0.000   +0.051  \-        0    \-  
 views_1 A   (work)    views      -1.240      \-      -0.156  \-        \-   \-                views_1.rst
 eco_3 A     61f125a   ECO        +0.023      0.000   +0.032  \-        0    \-                eco_3.rst
 mutants_2   (work)    mutants    \-          \-      \-      \-        \-   \-                mutants_2.rst
-fence_1 A   a18dec2   clock tree -2.524      -54.8   +0.051  \-        \-   \-                fence_1.rst
-fence_1 B   a18dec2   clock tree -3.891      -129    +0.042  \-        \-   \-                fence_1.rst
+fence_1 A   a18dec2   CTS        -2.524      -54.8   +0.051  \-        \-   \-                fence_1.rst
+fence_1 B   a18dec2   CTS        -3.891      -129    +0.042  \-        \-   \-                fence_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
