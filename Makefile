@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP          := ntn_sync_engine
-THREADS      ?= 4
+THREADS      ?= 6
 REVISION     ?= a
 BUILD        ?= build
 TIMING_DRIVEN ?= 1
@@ -67,8 +67,21 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl
 # =============================================================================
 place: $(LAYOUT_DIR)/4_place.odb timing
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl flow/bank_regions.tcl constraints/func.sdc
-	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/4_place.log
+$(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/3_pdn.odb flow/gpl.tcl constraints/func.sdc
+	$(STAGE_ENV) $(OPENROAD) flow/gpl.tcl 2>&1 | tee $(LAYOUT_DIR)/4_gpl.log
+	@test -f $@
+
+# Revision B stitches its scan chains in revision A's order, which A's
+# placement writes (make place REVISION=a first)
+ifeq ($(REVISION),b)
+SCAN_ORDER := $(BUILD)/a/scan_order.txt
+$(LAYOUT_DIR)/4_place.odb: $(SCAN_ORDER)
+$(SCAN_ORDER):
+	@echo "$(SCAN_ORDER) is missing: place revision A first (make place REVISION=a)"; exit 1
+endif
+
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_gpl.odb flow/place.tcl flow/common.tcl constraints/func.sdc
+	$(STAGE_ENV) SCAN_ORDER=$(SCAN_ORDER) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/4_place.log
 	@test -f $@
 
 timing: $(LAYOUT_DIR)/timing_func.rpt $(LAYOUT_DIR)/timing_shift.rpt
@@ -96,8 +109,8 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 
 # The ECO stage repairs extracted timing on the routed database, routes the
 # changed nets again (ECO_ROUTE=incremental) or the whole design
-# (ECO_ROUTE=full), and writes final.odb, final.def and final.spef. ECO=0
-# takes the routing stage's database as final instead.
+# (ECO_ROUTE=full) in up to two rounds, and writes final.odb, final.def and
+# final.spef. ECO=0 takes the routing stage's database as final instead.
 ECO       ?= 1
 ECO_ROUTE ?= incremental
 export ECO_ROUTE
@@ -107,11 +120,19 @@ $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl flow/corn
 	@test -f $@
 
 ifeq ($(ECO),1)
-eco: $(LAYOUT_DIR)/7_eco.odb
+eco: $(LAYOUT_DIR)/final.odb
 
-$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
-	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
-	@test -f $(LAYOUT_DIR)/7_eco.odb
+# Two rounds: the first repairs what extraction of the routed database
+# shows, and the second what extraction after the first round shows (new
+# buffers are timed without parasitics in the round that adds them). A
+# round with nothing to repair passes its input on unchanged.
+$(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
+	$(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_1.log
+	@test -f $(LAYOUT_DIR)/7_eco_1.spef
+
+$(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef
+	$(STAGE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_2.log
+	@test -f $(LAYOUT_DIR)/7_eco_2.odb
 else
 eco: $(LAYOUT_DIR)/final.odb
 
@@ -316,14 +337,20 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks $(REVISION): FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff-checks $(REVISION): PASS"
 
-# The two layouts share only the netlist, so they run side by side, each with
-# THREADS threads and its own log. Revision B's sign-off compares its netlist
-# with revision A's final database, so the checks start once both are built.
+# The two layouts run side by side, each with THREADS threads and its own
+# log. Revision B stitches its scan chains in revision A's order, so its
+# placement waits for A's; its floorplan and global placement run beside
+# A's placement. B's sign-off compares its netlist with revision A's final
+# database, so the checks start once both are built.
 signoff:
 	@failed=""; \
 	$(MAKE) synth || failed="$$failed synth"; \
-	$(MAKE) signoff-layout REVISION=a >$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
-	$(MAKE) signoff-layout REVISION=b >$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	$(MAKE) $(BUILD)/a/4_place.odb REVISION=a >$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) $(BUILD)/b/4_gpl.odb REVISION=b >$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	wait $$revision_a || failed="$$failed place-a"; \
+	wait $$revision_b || failed="$$failed gpl-b"; \
+	$(MAKE) signoff-layout REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) signoff-layout REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	wait $$revision_a || failed="$$failed layout-a"; \
 	wait $$revision_b || failed="$$failed layout-b"; \
 	$(MAKE) signoff-checks REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \

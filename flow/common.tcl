@@ -54,6 +54,19 @@ proc load_timing {mode} {
     }
 }
 
+# Placement stages: the scan enable and test mode stay free so that their
+# nets are buffered and the shift paths repaired. Each mode's own
+# constraints hold them by case analysis in the timing reports.
+proc placement_setup {} {
+    global dont_use_cells signal_layers
+    read_libraries
+    load_timing func
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers
+    set_global_routing_layer_adjustment $signal_layers 0.3
+}
+
 # =============================================================================
 # Routing
 # =============================================================================
@@ -102,75 +115,159 @@ proc route_with_antenna_rounds {stage} {
     antenna_rounds $stage 3
 }
 
-# Every legalization keeps the bank pair fences of placement. Cells added
-# since then (tree, repair and hold buffers), and registers that feed only
-# one pair's logic, join the fence whose cells they alone drive, so that the
-# detailed placer keeps them beside their loads. Scan inputs do not count.
-proc join_fences {} {
+# =============================================================================
+# Channels of the west column
+# =============================================================================
+# Metal5, the one signal layer over the banks, runs east to west, so a net
+# from one channel of the west column to another detours east round the
+# banks. Each channel keeps the logic of its own two banks, and a cell that
+# drives a net into another channel leaves for the mouth of its own. Only
+# the driver moves: its inputs then run from its channel to the mouth, and
+# its output from the mouth into the other channel, which is the route that
+# the router would have taken. A macro's output is fixed, so there the
+# loads in other channels move instead. Scan inputs (SCD) do not count,
+# since a scan hop carries data only while shifting.
+
+# Each channel as {x1 y1 x2 y2} in database units: from the core's west
+# edge to the halo east of the banks, between two facing banks (MX below
+# R0) of the west column
+proc column_channels {} {
+    if {[info exists ::column_channels]} {
+        return $::column_channels
+    }
     set block [ord::get_db_block]
-    if {[llength [$block getRegions]] == 0} {
-        return
-    }
-    set joined 1
-    set total 0
-    while {$joined > 0} {
-        set joined 0
-        foreach inst [$block getInsts] {
-            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            # The fence of every load, and no other fence on any pin
-            set fence ""
-            set loads 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getName] eq "SCD"} {
-                    continue
-                }
-                set output [$iterm isOutputSignal]
-                if {$output && [llength [$net getBTerms]] > 0} {
-                    set fence none
-                }
-                if {!$output && [llength [$net getITerms]] > 32} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    if {[$other getInst] eq $inst || [[$other getMTerm] getName] eq "SCD"} {
-                        continue
-                    }
-                    set region [[$other getInst] getRegion]
-                    if {$region eq "NULL"} {
-                        if {$output} {
-                            set fence none
-                        }
-                        continue
-                    }
-                    if {$output} {
-                        incr loads
-                    }
-                    set name [$region getName]
-                    if {$fence eq ""} {
-                        set fence $name
-                    } elseif {$fence ne $name} {
-                        set fence none
-                    }
-                }
-            }
-            if {$loads > 0 && $fence ni {"" none}} {
-                set region [$block findRegion $fence]
-                $region addInst $inst
-                [lindex [$region getGroups] 0] addInst $inst
-                incr joined
-            }
+    set dbu   [$block getDbUnitsPerMicron]
+    set halo  [expr {round(20.0 * $dbu)}]
+    set core  [$block getCoreArea]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp {^banks\\?\[} [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
         }
-        incr total $joined
     }
-    puts "fences: $total new cells joined their bank pair's fence"
+    set west [lindex [lsort -integer -index 0 $banks] 0 0]
+    set column [lsort -integer -index 1 [lmap bank $banks {
+        if {[lindex $bank 0] != $west} { continue }
+        set bank
+    }]]
+    set channels {}
+    for {set index 0} {$index + 1 < [llength $column]} {incr index} {
+        lassign [lindex $column $index] ax1 ay1 ax2 ay2 orient_a
+        lassign [lindex $column [expr {$index + 1}]] bx1 by1 bx2 by2 orient_b
+        if {$orient_a eq "MX" && $orient_b eq "R0"} {
+            lappend channels [list [$core xMin] $ay2 [expr {$ax2 + $halo}] $by1]
+        }
+    }
+    if {[llength $channels] != 3} {
+        error "column_channels: found [llength $channels] channels in the west column, expected 3"
+    }
+    set ::column_channels $channels
+    return $channels
 }
 
-# A buffer that repair put deep in a fence and that does not join it must
-# leave by the channel's mouth, up to the channel's length away
+proc channel_at {x y} {
+    set index 0
+    foreach channel [column_channels] {
+        lassign $channel x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+proc channel_of_iterm {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+    } else {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [channel_at $x $y]
+}
+
+# Moves every cell that drives a net into another channel to its own
+# channel's mouth, clearance um clear of the halo, and returns how many
+# moved
+proc evict_channel_drivers {{clearance 5.0}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set channels [column_channels]
+    set evicted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins {}
+        set driver ""
+        set driver_channel -1
+        set in_channels {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            set channel [channel_of_iterm $iterm]
+            if {$channel < 0} {
+                continue
+            }
+            dict set in_channels $channel 1
+            lappend pins [list $iterm $channel]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set driver_channel $channel
+            }
+        }
+        if {[dict size $in_channels] < 2 || $driver_channel < 0} {
+            continue
+        }
+        if {![[[$driver getInst] getMaster] isBlock]} {
+            dict set evicted [[$driver getInst] getName] $driver_channel
+            continue
+        }
+        foreach pin $pins {
+            lassign $pin iterm channel
+            if {$channel != $driver_channel && ![[[$iterm getInst] getMaster] isBlock]} {
+                dict set evicted [[$iterm getInst] getName] $channel
+            }
+        }
+    }
+    dict for {name channel} $evicted {
+        set inst [$block findInst $name]
+        # A cell that an ECO locked moves too, and counts as changed there
+        if {[$inst getPlacementStatus] in {FIRM COVER}} {
+            error "evict_channel_drivers: $name is [$inst getPlacementStatus] in channel $channel"
+        }
+        $inst setPlacementStatus PLACED
+        set x2 [lindex $channels $channel 2]
+        $inst setLocation [expr {$x2 + round($clearance * $dbu)}] [lindex [$inst getLocation] 1]
+    }
+    return [dict size $evicted]
+}
+
+# Every legalization first moves the cells that drive a net between two
+# channels out to their mouth, and looks again once the detailed placer has
+# settled them, since it may push them back into a crowded mouth. Each pass
+# moves the cells left over 10 um further out.
 proc legalize {} {
-    join_fences
-    detailed_placement -max_displacement {2000 1200}
+    set evicted [evict_channel_drivers]
+    set total $evicted
+    detailed_placement
+    set pass 1
+    while {$pass < 5} {
+        set evicted [evict_channel_drivers [expr {5.0 + 10.0 * $pass}]]
+        if {$evicted == 0} {
+            break
+        }
+        incr total $evicted
+        detailed_placement
+        incr pass
+    }
+    puts "channels: $total cells that drove a net between channels moved to their mouth in $pass passes"
+    if {$evicted > 0} {
+        error "legalize: $evicted cells still drive a net between channels after $pass passes"
+    }
 }

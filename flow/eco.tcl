@@ -4,7 +4,20 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-read_db $stage_dir/6_route.odb
+# Each round reads the database and the SPEF of the stage before it (round
+# 1: the routing stage, round 2: round 1) and writes its own. Extraction
+# drops the router's patches from the wires in memory, so a round routes
+# once and extracts only after its database is written; the next round
+# starts in a session of its own.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set eco_input 6_route
+} else {
+    set eco_input 7_eco_[expr {$eco_round - 1}]
+}
+set eco_output 7_eco_$eco_round
+puts "eco: round $eco_round from $eco_input"
+read_db $stage_dir/$eco_input.odb
 read_corners
 set ::clock_tree_built 1
 load_func_timing
@@ -88,9 +101,9 @@ if {$eco_route eq "full"} {
     # routing took, which the routing stage's repair did not see.
     set_corner_rc
     set_routing_resources
-    global_route -congestion_report_file $stage_dir/7_eco_congestion_before.rpt
+    global_route -congestion_report_file $stage_dir/${eco_output}_congestion_before.rpt
     estimate_parasitics -global_routing
-    report_stage 7_eco_global_before
+    report_stage ${eco_output}_global_before
 
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                           + [sta::max_fanout_violation_count]}]
@@ -106,17 +119,33 @@ if {$eco_route eq "full"} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
     legalize_changed $before
-    global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $stage_dir/${eco_output}_congestion.rpt
     estimate_parasitics -global_routing
-    report_stage 7_eco_global
+    report_stage ${eco_output}_global
 } else {
     # =========================================================================
     # Repair on the extracted parasitics
     # =========================================================================
     # New nets carry no parasitics and are timed as bare pins (EST-0027), so
     # the margins take up what the timer misses on them.
-    read_corner_parasitics $stage_dir/6_route.spef
-    report_stage 7_eco_extracted_before
+    read_corner_parasitics $stage_dir/$eco_input.spef
+    report_stage ${eco_output}_extracted_before
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                          + [sta::max_fanout_violation_count]}]
+    set worst_setup [sta::worst_slack -max -corner slow]
+    set worst_hold  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    puts [format "eco: round %d starts at setup %.4f ns, hold %.4f ns, %d slew, cap and fanout violations" \
+              $eco_round $worst_setup $worst_hold $electrical]
+    if {$eco_round > 1 && $electrical == 0 && $worst_setup >= 0.0 && $worst_hold >= 0.0} {
+        # Nothing left for this round: its output is its input
+        puts "eco: round $eco_round has nothing to repair"
+        write_db $stage_dir/$eco_output.odb
+        file copy -force $stage_dir/$eco_input.spef $stage_dir/$eco_output.spef
+        write_db $stage_dir/final.odb
+        write_def $stage_dir/final.def
+        file copy -force $stage_dir/$eco_input.spef $stage_dir/final.spef
+        exit 0
+    }
     remove_fillers
     set_routing_resources
     set before [cell_states]
@@ -148,7 +177,7 @@ if {$eco_route eq "full"} {
         }
     }
     puts "eco: wires of $removed nets removed, [dict size $nets] nets to route"
-    global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $stage_dir/${eco_output}_congestion.rpt
 }
 
 # =============================================================================
@@ -157,14 +186,15 @@ if {$eco_route eq "full"} {
 check_placement -verbose
 filler_placement $fill_cells
 global_connect
-route_with_antenna_rounds 7_eco
+route_with_antenna_rounds $eco_output
 
-write_db  $stage_dir/7_eco.odb
+write_db  $stage_dir/$eco_output.odb
 write_db  $stage_dir/final.odb
 write_def $stage_dir/final.def
 
 # Extraction drops the router's patches, so it comes after the database
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_corner_parasitics $stage_dir/final.spef
-report_stage 7_eco
+write_spef $stage_dir/$eco_output.spef
+file copy -force $stage_dir/$eco_output.spef $stage_dir/final.spef
+read_corner_parasitics $stage_dir/$eco_output.spef
+report_stage $eco_output

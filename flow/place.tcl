@@ -1,51 +1,24 @@
 # -----------------------------------------------------------------------------
-# place.tcl : global placement and design repair
+# place.tcl : channels, scan chains, design repair and legalization
 # -----------------------------------------------------------------------------
 source [file dirname [info script]]/common.tcl
 
-read_db $stage_dir/3_pdn.odb
-read_libraries
-load_timing func
-
-# The scan enable and test mode stay free here so that their nets are
-# buffered and the shift paths repaired. Each mode's own constraints hold
-# them by case analysis in the timing reports.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers 0.3
+read_db $stage_dir/4_gpl.odb
+placement_setup
 
 # =============================================================================
-# Port buffers and tie cells
+# Channels of the west column
 # =============================================================================
-buffer_ports -inputs -outputs
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-
-# =============================================================================
-# Global placement
-# =============================================================================
-set density 0.60
-set placement_options [list -density $density -routability_driven]
-if {$::env(TIMING_DRIVEN)} {
-    lappend placement_options -timing_driven
-}
-global_placement {*}$placement_options
-
-# =============================================================================
-# Bank pair fences
-# =============================================================================
-# A bank's cells that the global placer left in another channel move the
-# length of the column into their own fence, and all other cells move out
-source [file dirname [info script]]/bank_regions.tcl
+# The global placer keeps each bank's update logic in the channel that its
+# SRAM pins face, but it also puts gates that join two pairs there (the
+# sweep return mux), whose nets then detour round the banks. Legalization
+# moves each such driver out to its channel's mouth (common.tcl).
 legalize
 
 # =============================================================================
 # Scan chains
 # =============================================================================
-# Stitched once every cell is in or out of its fence, since a chain ordered
-# before that move ran 0.35 m longer in revision A
+# Stitched once the drivers between channels have left them
 source [file dirname [info script]]/scan_stitch.tcl
 
 # =============================================================================
