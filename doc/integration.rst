@@ -258,11 +258,12 @@ are not in the chains, and their BIST ports are tied inactive. The chains are
 stitched after placement, so their order follows the layout, and their
 lengths are reported in the run record of each layout.
 
-Each revision stitches its chains in its own placement, so revision B's
-chain order differs from revision A's and each revision needs its own test
-patterns. In a trial on the layouts of run signoff_2, 8,323 registers of
-revision B had a scan input other than revision A's. Keeping revision A's
-order in revision B is an open item.
+Revision A stitches its chains by the location of its registers, and
+revision B stitches them in revision A's order (the placement of A writes
+the order, and B's placement reads it). Both revisions therefore have the
+same chains, register for register, and one set of test patterns serves
+both. Revision B's scan wires are longer than they would be in an order of
+its own; they carry data only while shifting, and the shift mode is timed.
 
 9 Open items
 ============
@@ -283,5 +284,4 @@ slew and capacitance           10 slew and 6 capacitance pins over at      eco_3
 Metal1 spacing (M1.e)          one marker in revision B's old outline;     signoff_2
                                the Metal1 ring round the SRAMs is not yet
                                checked by DRC in the narrowed outline
-scan order of revision B       differs from revision A's                   trial on signoff_2
 =============================  ==========================================  ==================

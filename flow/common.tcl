@@ -86,21 +86,58 @@ proc set_routing_resources {} {
 
 # Routed detours can exceed the antenna ratio that the global route
 # predicted. Diodes go in with the fill taken out, and the router then
-# repairs only what changed. A violation left after the last round fails
+# repairs only what changed. A net that is still over the ratio after a
+# round that gave it a diode gets new wires: the router had joined the
+# diode above the layer that breaks the rule (run channels_1, the bank clock
+# gates' enable net on Metal2). A violation left after the last round fails
 # the stage, with the database kept for a look.
+proc antenna_nets {report} {
+    set nets {}
+    set stream [open $report r]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            lappend nets $name
+        }
+    }
+    close $stream
+    return $nets
+}
+
 proc antenna_rounds {stage rounds} {
     global stage_dir fill_cells
+    set block [ord::get_db_block]
+    set report $stage_dir/${stage}_antenna.rpt
     set round 0
-    set violations [check_antennas -report_file $stage_dir/${stage}_antenna.rpt]
+    set violations [check_antennas -report_file $report]
+    set previous {}
     while {$violations > 0 && $round < $rounds} {
         incr round
+        set nets [antenna_nets $report]
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
         check_placement -verbose
+        set again {}
+        foreach name $nets {
+            if {$name in $previous} {
+                lappend again $name
+            }
+        }
+        if {[llength $again] > 0} {
+            global_route -start_incremental
+            foreach name $again {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental
+            puts "$stage: round $round routes [llength $again] nets again: [join $again {, }]"
+        }
         filler_placement $fill_cells
         global_connect
         detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
-        set violations [check_antennas -report_file $stage_dir/${stage}_antenna.rpt]
+        set violations [check_antennas -report_file $report]
+        set previous $nets
     }
     puts "$stage: $round antenna rounds after detailed routing, $violations nets over the ratio"
     if {$violations > 0} {
@@ -250,15 +287,16 @@ proc evict_channel_drivers {{clearance 5.0}} {
 
 # Every legalization first moves the cells that drive a net between two
 # channels out to their mouth, and looks again once the detailed placer has
-# settled them, since it may push them back into a crowded mouth. Each pass
-# moves the cells left over 10 um further out.
+# settled them, since it may push them back into a crowded mouth (in an ECO
+# the mouth is full of locked cells). Pass N moves the cells left over
+# 5 + 20 N^2 um clear of the halo.
 proc legalize {} {
     set evicted [evict_channel_drivers]
     set total $evicted
     detailed_placement
     set pass 1
     while {$pass < 5} {
-        set evicted [evict_channel_drivers [expr {5.0 + 10.0 * $pass}]]
+        set evicted [evict_channel_drivers [expr {5.0 + 20.0 * $pass * $pass}]]
         if {$evicted == 0} {
             break
         }
