@@ -86,58 +86,110 @@ proc set_routing_resources {} {
 
 # Routed detours can exceed the antenna ratio that the global route
 # predicted. Diodes go in with the fill taken out, and the router then
-# repairs only what changed. A net that is still over the ratio after a
-# round that gave it a diode gets new wires: the router had joined the
-# diode above the layer that breaks the rule (run channels_1, the bank clock
-# gates' enable net on Metal2). A violation left after the last round fails
-# the stage, with the database kept for a look.
-proc antenna_nets {report} {
-    set nets {}
+# repairs only what changed. A net still over the ratio after a round that
+# gave it a diode gets new wires, and after that a buffer beside each pin
+# over the ratio, so that the long wire ends at the buffer's larger input
+# (buf_8, 0.725 um2 of gate against 0.181 for most inputs; one still over
+# grows to buf_16). In run channels_1 the bank clock gates' enable net kept
+# a Metal2 ratio of 477 (limit 200) through three diodes and a new route,
+# and 277 with a buf_4. A violation left
+# after the last round fails the stage, with the database kept for a look.
+
+# The nets of an antenna report, each with its pins over the ratio
+proc antenna_pins {report} {
+    set pins {}
+    set net ""
     set stream [open $report r]
     while {[gets $stream line] >= 0} {
-        if {[regexp {^Net: (\S+)} $line -> name]} {
-            lappend nets $name
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            dict set pins $net {}
+        } elseif {$net ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            dict lappend pins $net $pin
         }
     }
     close $stream
-    return $nets
+    return $pins
 }
 
-proc antenna_rounds {stage rounds} {
+# A buffer beside the pin takes over the net's long wire, and drives the pin
+# from a net of its own
+proc buffer_antenna_pin {net_name pin} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+        error "buffer_antenna_pin: cannot read pin $pin"
+    }
+    set inst  [$block findInst [string map {\\ ""} $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    set net   [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "buffer_antenna_pin: $pin or $net_name not found"
+    }
+    # A buffer of an earlier round that is still over the ratio grows
+    if {[string match antenna_buffer_* [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        return $inst
+    }
+    set index [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $master antenna_buffer_$index]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block antenna_buffer_${index}_net]
+    set iterm [$inst findITerm $term]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    return $buffer
+}
+
+proc antenna_rounds {stage rounds {strikes {}}} {
     global stage_dir fill_cells
     set block [ord::get_db_block]
     set report $stage_dir/${stage}_antenna.rpt
     set round 0
     set violations [check_antennas -report_file $report]
-    set previous {}
     while {$violations > 0 && $round < $rounds} {
         incr round
-        set nets [antenna_nets $report]
+        set pins [antenna_pins $report]
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        check_placement -verbose
-        set again {}
-        foreach name $nets {
-            if {$name in $previous} {
-                lappend again $name
+        set reroute {}
+        set buffer_pins {}
+        dict for {name net_pins} $pins {
+            dict incr strikes $name
+            if {[dict get $strikes $name] >= 2} {
+                lappend reroute $name
+            }
+            if {[dict get $strikes $name] >= 3} {
+                foreach pin $net_pins {
+                    lappend buffer_pins $name $pin
+                }
             }
         }
-        if {[llength $again] > 0} {
+        if {[llength $reroute] > 0} {
             global_route -start_incremental
-            foreach name $again {
+            foreach {name pin} $buffer_pins {
+                buffer_antenna_pin $name $pin
+            }
+            detailed_placement
+            foreach name $reroute {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
             global_route -end_incremental
-            puts "$stage: round $round routes [llength $again] nets again: [join $again {, }]"
+            puts "$stage: round $round routes [llength $reroute] nets again, with [expr {[llength $buffer_pins] / 2}] buffers: [join $reroute {, }]"
         }
+        check_placement -verbose
         filler_placement $fill_cells
         global_connect
         detailed_route -output_drc $stage_dir/${stage}_drc.rpt -verbose 1
         set violations [check_antennas -report_file $report]
-        set previous $nets
     }
     puts "$stage: $round antenna rounds after detailed routing, $violations nets over the ratio"
     if {$violations > 0} {
