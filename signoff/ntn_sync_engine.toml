@@ -161,3 +161,15 @@ reason = "window_state is only assigned WINDOW_IDLE, WINDOW_ACTIVE and WINDOW_FI
 module = "capture_sequencer"
 text   = ["if (cycle_count != CYCLES_LIMIT) begin", "write_mark <= (cycle_count == CYCLES_LIMIT)"]
 reason = "the count restarts at each complete capture and stops at search_done, which ends a fixed schedule of at most 16,727 cycles after the extractor's last RE, so it never reaches 65,535"
+
+# ---------------------------------------------------------------------------
+# Hand-off views kept in the repository (make views-commit), which a fresh
+# build must reproduce
+# ---------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/$revision/ntn_sync_engine.lef"
+built     = "build/$revision/views/ntn_sync_engine.lef"
+
+[[rebuilt]]
+committed = "views/$revision/ntn_sync_engine_*.lib"
+built     = "build/$revision/views/ntn_sync_engine_*.lib"
