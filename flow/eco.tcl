@@ -39,6 +39,40 @@ puts "eco: $eco_route route"
 set hold_margin  0.05
 set setup_margin 0.1
 
+# Wire capacitance for each net that the repair added, which has no
+# parasitics: its pins' half perimeter, a fifth more for detours, at the
+# platform's signal wire capacitance and the slow corner's scale
+proc load_new_nets {known} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set per_um [expr {1.73072e-4 * 1.2 * 1.12}]
+    set loaded 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $known [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+                         + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} {
+            error "load_new_nets: the timer does not know net [$net getName]"
+        }
+        set_load [expr {$span * $per_um}] $sta_net
+        incr loaded
+    }
+    return $loaded
+}
+
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -149,7 +183,24 @@ if {$eco_route eq "full"} {
     remove_fillers
     set_routing_resources
     set before [cell_states]
+    set known_nets {}
+    foreach net [$block getNets] {
+        dict set known_nets [$net getName] 1
+    }
     global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+    set changed [legalize_changed $before]
+
+    # The new nets had no wire at all in that repair: in runs channels_1 the
+    # buffers that one round added drove up to 453 fF once routed. Each new
+    # net now gets the wire capacitance of its pins' span, and the design is
+    # repaired again on it.
+    set loaded [load_new_nets $known_nets]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                          + [sta::max_fanout_violation_count]}]
+    puts [format "eco: %d new nets loaded by their span, %d slew, cap and fanout violations, setup %.4f ns" \
+              $loaded $electrical [sta::worst_slack -max -corner slow]]
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
     set changed [legalize_changed $before]
