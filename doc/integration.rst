@@ -274,14 +274,11 @@ that measured them.
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup and hold                 met by the flow of route_5 with the         eco_3
-                               incremental ECO stage (+0.023 ns setup,
-                               +0.032 ns hold, sign-off's own figures);
-                               the flow with bank pair fences is not yet
-                               closed
-slew and capacitance           10 slew and 6 capacitance pins over at      eco_3
-                               slow, on the bank clock gates' enable net
-Metal1 spacing (M1.e)          one marker in revision B's old outline;     signoff_2
-                               the Metal1 ring round the SRAMs is not yet
-                               checked by DRC in the narrowed outline
+setup                          10 ps short in both revisions (A -0.0103    channels_1
+                               ns, B -0.0058 ns) in the sweep return mux;
+                               hold met in both
+slew and capacitance           A 1 capacitance pin over (323 fF); B 16     channels_1
+                               slew and 4 capacitance pins, on buffers
+                               that the ECO stage added
+DRC of revision A              not run on the layout of channels_1         channels_1
 =============================  ==========================================  ==================

@@ -105,3 +105,148 @@ round, new wires in the second, and from the third a buffer (buf_4) beside
 each pin over the ratio, whose larger input takes the long wire. The rounds
 were resumed on the database that the stage kept
 (``6_route_antenna_failed.odb``), with the net counted as seen twice.
+
+The extracted timing of the routed databases was far worse than the
+global route's: setup -2.033 ns (A) and -1.604 ns (B) against -0.056 and
+-0.034 ns. The worst paths run through the sweep return mux, whose gates
+the global placer puts deep in the channels (x = 63 to 200 um) beside the
+SRAM pins that they read, from a select register in the centre: centre to
+channel 0's far end, a mux gate, out to the mouth (an evicted driver),
+into channel 1's far end and back to the centre, about 3.5 mm in all. In B
+the a21oi_2 at the mouth of channel 0 took 2.64 ns to drive its net into
+channel 1. These are the nets that detour round the banks in any
+placement; the eviction makes the timer see them from placement on, but
+the routed wires came out longer than the global route's estimate.
+
+5 ECO rounds
+============
+
+Revision B, from its routed database (figures of the flow on the extracted
+parasitics, slow corner)::
+
+    eco: round 1 starts at setup -1.6042 ns, hold -0.2268 ns, 60 slew, cap and fanout violations
+    eco: 191 cells added or resized          (15 resized, 59 buffers, 96 hold buffers)
+    eco: wires of 232 nets removed, 387 nets to route
+    router violations after the first pass 2,205, 0 after four; 2 antenna rounds
+    7_eco_1: slow setup WNS  -0.308 ns  TNS    -1.110 ns  hold WNS   0.144 ns
+    eco: round 2 starts at setup -0.3077 ns, hold 0.0358 ns, 28 slew, cap and fanout violations
+    7_eco_2: slow setup WNS  -0.006 ns  TNS    -0.006 ns  hold WNS   0.144 ns
+
+Each round's repair times the nets that it adds with no wire at all
+(EST-0027), so its new buffers came out overloaded once routed: after
+round 2, ``wire26083`` drove 453 fF against 300. The ECO stage now gives
+each new net the wire capacitance of its pins' span (a fifth more for
+detours, the slow corner's scale) and repairs again before routing. A
+third round with that change was run on B's round 2 database.
+
+Revision A's first ECO round was started with the stage as it stood
+before that change. Its session read ``flow/eco.tcl`` as it ran, and the
+file was changed under it: the round wrote its database after routing
+(0 antenna violations) and then stopped on a line of the new version. Its
+database was extracted in a session of its own and round 2 ran with the
+new stage. Flow scripts are not to be edited while a run uses them.
+
+Revision A (round 1 without the span load, round 2 with it)::
+
+    eco: round 1 starts at setup -2.0326 ns, hold -0.0247 ns, 27 slew, cap and fanout violations
+    eco: 247 cells added or resized          (18 resized, 54 buffers, 144 hold buffers)
+    eco: wires of 311 nets removed, 509 nets to route
+    router violations after the first pass 2,567, 0 after five; 1 antenna round
+    eco: round 2 starts at setup -0.2780 ns, hold 0.0389 ns, 5 slew, cap and fanout violations
+    eco: 16 new nets loaded by their span, 7 slew, cap and fanout violations, setup 0.1052 ns
+    7_eco_2: slow setup WNS  -0.010 ns  TNS    -0.020 ns  hold WNS   0.114 ns
+    7_eco_2: fast setup WNS   1.295 ns  TNS     0.000 ns  hold WNS   0.049 ns
+
+A third round on B's round 2 database with the span load (one load and
+repair, as committed at ``3309c9c``) cut the electrical misses to 4 slew
+pins of 0.02 ns or less on SRAM inputs, 2 capacitance pins of 10 fF or
+less and 1 fanout pin, but left setup at -0.715 ns: the second repair's
+own new buffer (``wire26097``, a buf_1) drove its long wire at 1.6 ns,
+since its net had no load in turn. A version that repeats the span load
+and the repair until a repair adds no net (four passes) was run on B's
+round 2 database too::
+
+    7_eco_3: slow setup WNS  -0.308 ns  TNS    -0.792 ns  hold WNS   0.144 ns
+    slew: 5 SRAM input pins (worst 0.75 ns against 0.60); capacitance: wire26111/X 0.34 pF
+
+Its worst path runs through nine buffers that the ECO repairs added to one
+net from the ramp register to the banks' mux inputs (five buf_1 among
+them, 1.26 and 1.85 ns on the last two). It was not adopted; neither third
+round is in the quoted results.
+
+6 Sign-off
+==========
+
+``signoff run`` on the final databases (revision A after its round 2,
+revision B after its round 2), each with its own ``--out``. Revision B ran
+every check; A left out bench, coverage, mutants, gatesim and rtl (which
+judge the RTL and the synthesized netlist and passed on B's run), drc (95
+minutes at ``signoff_2``), levels, goals, faults and record. Revision B's
+frozen check ran on its own once A's final database stood.
+
+Revision B::
+
+    PASS  lock, rebuilt, design, size, structure, placement, grid, crossings, equiv,
+          bench, parasitics, corners, antenna, constrained, macros, exceptions, clocks,
+          sdc, coverage, power, lvs, routing, gatesim, ir, rtl, mutants, goals
+    FAIL  drc          3 of 4 items passed, 4587 s
+            fail pending/*: nothing fails under the pending row ntn_sync_engine-b:drc: remove the row
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.005794 ns (at least 0), _059503_/Q to _059453_/D; 1 of 18921 endpoints miss
+    OPEN  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 16 pins over; worst _063049_/A1 2.922 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 4 pins over; worst wire26083/X 453 fF (at most 300)
+    FAIL  record       13 of 18 items passed (runs/signoff.csv holds signoff_2's figures)
+    FAIL  frozen       3 of 4 items passed
+            pass ports: 0 changes; pass logic: 0 changes; pass pin_order: 0 changes
+            fail pending/*: nothing fails under the pending row ntn_sync_engine-b:frozen: remove the row
+    figures: cells_added=1559 cells_removed=1643 cells_resized=930 cells_moved=72760 nets_rerouted=75867
+    figures: power_mw=43.793 setup_slack_ns=-0.005794 hold_slack_ns=0.050291 cell_area_um2=1.2181e+06
+
+The DRC of revision B in the narrowed outline is clean: the M1.e marker of
+``signoff_2`` beside the lower RE buffer is gone, and its pending row is
+removed, as is the frozen row (B's chains now follow A's order).
+
+Revision A::
+
+    PASS  lock, rebuilt, design, size, placement, structure, grid, antenna, crossings,
+          equiv, macros, parasitics, corners, constrained, clocks, exceptions, sdc,
+          power, routing, ir, lvs
+    OPEN  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire26625/X 323 fF (at most 300)
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.010291 ns (at least 0), _053427_/Q to _053269_/D; 2 of 18921 endpoints miss, by 0.01975 ns in all
+    clocks: port_skew/func/slow_1p08V_125C/clk 0.26838 ns (at most 0.5), 0 of 213 port registers over
+    figures: power_mw=41.791 setup_slack_ns=-0.010291 hold_slack_ns=0.037674 cell_area_um2=1.2161e+06 wire_length_um=3.8353e+06
+    SIGNOFF PARTIAL ntn_sync_engine-a (not signed off): 21 passed; open: slack, electrical
+
+7 Revision B beside revision A
+==============================
+
+=====================================  ==================  ==================
+Item (run channels_1)                  A                   B
+=====================================  ==================  ==================
+east edge (um)                         2,739.84            2,442.24
+free area (um2, core less macros)      2,487,368           2,211,761 (88.9%)
+utilization (final cell area)          48.89%              55.08%
+global route usage, overflow           28.3%, 0            34.4%, 0
+setup after the ECO stage (ns)         -0.0103             -0.0058
+hold after the ECO stage (ns)          +0.0377             +0.0503
+static IR drop VDD / VSS               0.04% / 0.04%       0.05% / 0.08%
+power, workload run                    41.8 mW             43.8 mW
+=====================================  ==================  ==================
+
+8 Not checked
+=============
+
+- DRC of revision A on this layout.
+- A whole ``make signoff`` from a clean clone: the run went stage by stage
+  in the working checkout (THREADS=6), with two departures from the make
+  flow recorded above (A's antenna rounds resumed on the database that the
+  routing stage kept, and A's first ECO round extracted in a session of
+  its own).
+- The new scan order was checked by sign-off's frozen check (same chains
+  in A and B) and by the scan shift simulation of B (own checks); it was
+  seen to fail once on an order file missing one register::
+
+      Error: scan_stitch: build/evict_test/bad_order.txt holds 9109 of 9110 scan flops in chains 0 1 2 3 4 5 6 7
