@@ -73,10 +73,66 @@ proc load_new_nets {known} {
     return $loaded
 }
 
+# Upsizes the driver of every net that breaks a slew or capacitance limit
+# by one drive strength of its family (buf_1 to buf_2, and so on), and
+# returns how many it changed. Sizing adds no net, so nothing goes untimed.
+proc size_up_drivers {} {
+    set block [ord::get_db_block]
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> inst_name term]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "size_up_drivers: cannot find pin $inst_name/$term"
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                dict set drivers [[$other getInst] getName] [$other getInst]
+            }
+        }
+    }
+    set sized 0
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+            continue
+        }
+        foreach next {2 4 8 16} {
+            if {$next <= $drive} {
+                continue
+            }
+            set bigger [[ord::get_db] findMaster ${family}_$next]
+            if {$bigger ne "NULL"} {
+                $inst swapMaster $bigger
+                incr sized
+                break
+            }
+        }
+    }
+    return $sized
+}
+
+# A cell's master, place and the net on each pin, so that a pin swap
+# counts as a change and its nets are routed again
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set states [$inst getName] [cell_state $inst]
     }
     return $states
 }
@@ -87,7 +143,7 @@ proc legalize_changed {before} {
     set changed {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
             if {![[$inst getMaster] isBlock]} {
                 $inst setPlacementStatus LOCKED
             }
@@ -183,52 +239,84 @@ if {$eco_route eq "full"} {
     remove_fillers
     set_routing_resources
     set before [cell_states]
-    set known_nets {}
-    foreach net [$block getNets] {
-        dict set known_nets [$net getName] 1
-    }
-    global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
-    set changed [legalize_changed $before]
-
-    # The new nets had no wire at all in that repair: in runs channels_1 the
-    # buffers that one round added drove up to 453 fF once routed. Each new
-    # net now gets the wire capacitance of its pins' span, and the design is
-    # repaired again on it.
-    set loaded [load_new_nets $known_nets]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                          + [sta::max_fanout_violation_count]}]
-    puts [format "eco: %d new nets loaded by their span, %d slew, cap and fanout violations, setup %.4f ns" \
-              $loaded $electrical [sta::worst_slack -max -corner slow]]
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
-    set changed [legalize_changed $before]
-
-    # =========================================================================
-    # Wires of the changed cells out
-    # =========================================================================
-    # The router keeps every other wire and routes only the nets left
-    # without one
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
+    if {$eco_round >= 3} {
+        # The last round sizes only: the repairs of earlier rounds added
+        # buffers that came out overloaded once routed, so this one adds no
+        # net and leaves nothing untimed
+        global_route -start_incremental
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set sized [size_up_drivers]
+            puts "eco: pass $pass upsized $sized drivers of nets over a slew or capacitance limit"
+            if {$sized == 0} {
+                break
             }
         }
-    }
-    set removed 0
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
+        repair_timing -setup -setup_margin 0.03 -sequence "sizeup,swap" -repair_tns 100 -verbose
+        set changed [legalize_changed $before]
+        set nets {}
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
         }
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: sizing only, [llength $changed] cells resized, [dict size $nets] nets to route"
+        global_route -end_incremental -congestion_report_file $stage_dir/${eco_output}_congestion.rpt
+    } else {
+        set known_nets {}
+        foreach net [$block getNets] {
+            dict set known_nets [$net getName] 1
+        }
+        global_route -start_incremental
+        repair_design -slew_margin 20 -cap_margin 20
+        repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+        set changed [legalize_changed $before]
+
+        # The new nets had no wire at all in that repair: in runs channels_1 the
+        # buffers that one round added drove up to 453 fF once routed. Each new
+        # net now gets the wire capacitance of its pins' span, and the design is
+        # repaired again on it.
+        set loaded [load_new_nets $known_nets]
+        set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                              + [sta::max_fanout_violation_count]}]
+        puts [format "eco: %d new nets loaded by their span, %d slew, cap and fanout violations, setup %.4f ns" \
+                  $loaded $electrical [sta::worst_slack -max -corner slow]]
+        repair_design -slew_margin 20 -cap_margin 20
+        repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+        set changed [legalize_changed $before]
+
+        # =====================================================================
+        # Wires of the changed cells out
+        # =====================================================================
+        # The router keeps every other wire and routes only the nets left
+        # without one
+        set nets {}
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        set removed 0
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr removed
+            }
+        }
+        puts "eco: wires of $removed nets removed, [dict size $nets] nets to route"
+        global_route -end_incremental -congestion_report_file $stage_dir/${eco_output}_congestion.rpt
     }
-    puts "eco: wires of $removed nets removed, [dict size $nets] nets to route"
-    global_route -end_incremental -congestion_report_file $stage_dir/${eco_output}_congestion.rpt
 }
 
 # =============================================================================
