@@ -109,7 +109,7 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 
 # The ECO stage repairs extracted timing on the routed database, routes the
 # changed nets again (ECO_ROUTE=incremental) or the whole design
-# (ECO_ROUTE=full) in up to two rounds, and writes final.odb, final.def and
+# (ECO_ROUTE=full) in up to three rounds, and writes final.odb, final.def and
 # final.spef. ECO=0 takes the routing stage's database as final instead.
 ECO       ?= 1
 ECO_ROUTE ?= incremental
@@ -122,17 +122,23 @@ $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl flow/corn
 ifeq ($(ECO),1)
 eco: $(LAYOUT_DIR)/final.odb
 
-# Two rounds: the first repairs what extraction of the routed database
-# shows, and the second what extraction after the first round shows (new
-# buffers are timed without parasitics in the round that adds them). A
-# round with nothing to repair passes its input on unchanged.
+# Three rounds: the first repairs what extraction of the routed database
+# shows, the second what extraction after the first round shows (new
+# buffers are timed without parasitics in the round that adds them), and
+# the third sizes only. A round with nothing to repair passes its input on
+# unchanged.
 $(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
 	$(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_1.log
 	@test -f $(LAYOUT_DIR)/7_eco_1.spef
 
-$(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef
+$(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/7_eco_2.spef &: $(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef
 	$(STAGE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_2.log
-	@test -f $(LAYOUT_DIR)/7_eco_2.odb
+	@test -f $(LAYOUT_DIR)/7_eco_2.spef
+
+# The third round sizes only, so that it adds no net that it cannot time
+$(LAYOUT_DIR)/7_eco_3.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/7_eco_2.spef
+	$(STAGE_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_3.log
+	@test -f $(LAYOUT_DIR)/7_eco_3.odb
 else
 eco: $(LAYOUT_DIR)/final.odb
 
