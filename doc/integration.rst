@@ -274,11 +274,8 @@ that measured them.
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup                          10 ps short in both revisions (A -0.0103    channels_1
-                               ns, B -0.0058 ns) in the sweep return mux;
-                               hold met in both
-slew and capacitance           A 1 capacitance pin over (323 fF); B 16     channels_1
-                               slew and 4 capacitance pins, on buffers
-                               that the ECO stage added
+setup                          revision A 10 ps short (-0.0103 ns, 2       channels_1
+                               endpoints); B met (+0.0778 ns); hold met
+                               in both
 DRC of revision A              not run on the layout of channels_1         channels_1
 =============================  ==========================================  ==================

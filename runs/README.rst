@@ -36,8 +36,8 @@ fence_1 A   a18dec2   CTS        -2.524      -54.8   +0.051  \-        \-   \-  
 fence_1 B   a18dec2   CTS        -3.891      -129    +0.042  \-        \-   \-                fence_1.rst
 channels_1  d4006c1   CTS A      +0.011      0.000   +0.053  \-        \-   \-                channels_1.rst
 channels_1  d4006c1   CTS B      +0.004      0.000   +0.051  \-        \-   \-                channels_1.rst
-channels_1  3309c9c   sign-off A -0.010      -0.020  +0.038  0         0    \-                channels_1.rst
-channels_1  4f5412c   sign-off B -0.006      -0.006  +0.050  0         0    \-                channels_1.rst
+channels_1  ec15f33   sign-off A -0.010      -0.020  +0.038  0         0    \-                channels_1.rst
+channels_1  ec15f33   sign-off B +0.078      0.000   +0.050  0         0    \-                channels_1.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -59,4 +59,5 @@ The figures of eco_3 are sign-off's, on the ECO stage's database of route_5
 A. Those of fence_1 are the flow's at the clock tree stage.
 
 The figures of channels_1 are the flow's at the clock tree stage, and
-sign-off's on each revision's database after its second ECO round.
+sign-off's on each revision's final database (A after its fourth ECO
+round, B after its third, both sizing only).

@@ -174,11 +174,45 @@ net from the ramp register to the banks' mux inputs (five buf_1 among
 them, 1.26 and 1.85 ns on the last two). It was not adopted; neither third
 round is in the quoted results.
 
+Round 3, sizing only (commits ``ec15f33`` and later), on each revision's
+round 2 database: the drivers of nets over a slew or capacitance limit go
+up one drive strength, then setup is repaired by sizing and pin swaps, so
+that no net is added and nothing is timed without wire::
+
+    A: eco: round 3 starts at setup -0.0103 ns, hold 0.0491 ns, 2 slew, cap and fanout violations
+       eco: pass 1 upsized 1 drivers of nets over a slew or capacitance limit
+       eco: sizing only, 2 cells resized, 5 nets to route
+       7_eco_3: slow setup WNS  -0.043 ns  TNS    -0.134 ns  hold WNS   0.114 ns
+    B: eco: round 3 starts at setup -0.0058 ns, hold 0.0503 ns, 21 slew, cap and fanout violations
+       eco: pass 1 upsized 6 drivers of nets over a slew or capacitance limit
+       eco: sizing only, 8 cells resized, 18 nets to route
+       7_eco_3: slow setup WNS   0.078 ns  TNS     0.000 ns  hold WNS   0.144 ns
+
+Only a fanout figure on one buffer (whose loads include antenna diodes)
+remained in the flow's report in each. In A the pin swap that the repair
+took for +0.032 ns came out at -0.043 ns once its nets were routed again:
+the swapped nets are timed without wire in the round that swaps them. A
+first version of the round counted a swapped cell as unchanged, so its
+nets would have kept their old wires; it was stopped before routing and
+the cell states now hold the net on each pin.
+
+A fourth round, sizing only, on A's round 3 database swapped the pin back
+and ended where round 2 had, with the capacitance miss mended::
+
+    eco: round 4 starts at setup -0.0429 ns, hold 0.0491 ns, 1 slew, cap and fanout violations
+    eco: sizing only, 1 cells resized, 3 nets to route
+    7_eco_4: slow setup WNS  -0.010 ns  TNS    -0.020 ns  hold WNS   0.114 ns
+
+The final databases are A's round 4 and B's round 3; both sizing rounds
+were run on copies of the round 2 databases and their outputs copied into
+the layout folders.
+
 6 Sign-off
 ==========
 
-``signoff run`` on the final databases (revision A after its round 2,
-revision B after its round 2), each with its own ``--out``. Revision B ran
+``signoff run`` first on the round 2 databases of both revisions, each
+with its own ``--out``, and then with ``--only`` on the sizing rounds'
+databases (last in this section). Revision B ran
 every check; A left out bench, coverage, mutants, gatesim and rtl (which
 judge the RTL and the synthesized netlist and passed on B's run), drc (95
 minutes at ``signoff_2``), levels, goals, faults and record. Revision B's
@@ -220,6 +254,15 @@ Revision A::
     figures: power_mw=41.791 setup_slack_ns=-0.010291 hold_slack_ns=0.037674 cell_area_um2=1.2161e+06 wire_length_um=3.8353e+06
     SIGNOFF PARTIAL ntn_sync_engine-a (not signed off): 21 passed; open: slack, electrical
 
+After the sizing rounds (A round 4, B round 3), ``--only lock, rebuilt,
+placement, grid, antenna, parasitics, corners, slack, clocks, electrical,
+routing, lvs, equiv, structure``::
+
+    B: PASS  every check run; slack and electrical only flagged their stale pending rows
+       figures: setup_slack_ns=0.077761 hold_slack_ns=0.05029 cell_area_um2=1.2182e+06
+    A: PASS  every check run but slack; electrical flagged only its stale pending row
+       OPEN  slack  fail setup/func/slow_1p08V_125C: -0.010316 ns, _053427_/Q to _053269_/D; 2 of 18921 endpoints miss, by 0.01979 ns in all
+
 7 Revision B beside revision A
 ==============================
 
@@ -230,7 +273,7 @@ east edge (um)                         2,739.84            2,442.24
 free area (um2, core less macros)      2,487,368           2,211,761 (88.9%)
 utilization (final cell area)          48.89%              55.08%
 global route usage, overflow           28.3%, 0            34.4%, 0
-setup after the ECO stage (ns)         -0.0103             -0.0058
+setup after the ECO stage (ns)         -0.0103             +0.0778
 hold after the ECO stage (ns)          +0.0377             +0.0503
 static IR drop VDD / VSS               0.04% / 0.04%       0.05% / 0.08%
 power, workload run                    41.8 mW             43.8 mW
