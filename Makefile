@@ -109,7 +109,7 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.t
 
 # The ECO stage repairs extracted timing on the routed database, routes the
 # changed nets again (ECO_ROUTE=incremental) or the whole design
-# (ECO_ROUTE=full) in up to three rounds, and writes final.odb, final.def and
+# (ECO_ROUTE=full) in up to four rounds, and writes final.odb, final.def and
 # final.spef. ECO=0 takes the routing stage's database as final instead.
 ECO       ?= 1
 ECO_ROUTE ?= incremental
@@ -122,10 +122,10 @@ $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl flow/corn
 ifeq ($(ECO),1)
 eco: $(LAYOUT_DIR)/final.odb
 
-# Three rounds: the first repairs what extraction of the routed database
+# Four rounds: the first repairs what extraction of the routed database
 # shows, the second what extraction after the first round shows (new
-# buffers are timed without parasitics in the round that adds them), and
-# the third sizes only. A round with nothing to repair passes its input on
+# buffers are timed on estimated wires in the round that adds them), and
+# the last two size only. A round with nothing to repair passes its input on
 # unchanged.
 $(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
 	$(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_1.log
@@ -135,10 +135,16 @@ $(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/7_eco_2.spef &: $(LAYOUT_DIR)/7_eco_1.od
 	$(STAGE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_2.log
 	@test -f $(LAYOUT_DIR)/7_eco_2.spef
 
-# The third round sizes only, so that it adds no net that it cannot time
-$(LAYOUT_DIR)/7_eco_3.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/7_eco_2.spef
+# The third and fourth rounds size only, so that they add no net that they
+# cannot time. In run channels_1 a pin swap of the third round came out
+# worse once routed, and a fourth round took it back.
+$(LAYOUT_DIR)/7_eco_3.odb $(LAYOUT_DIR)/7_eco_3.spef &: $(LAYOUT_DIR)/7_eco_2.odb $(LAYOUT_DIR)/7_eco_2.spef
 	$(STAGE_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_3.log
-	@test -f $(LAYOUT_DIR)/7_eco_3.odb
+	@test -f $(LAYOUT_DIR)/7_eco_3.spef
+
+$(LAYOUT_DIR)/7_eco_4.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/7_eco_3.odb $(LAYOUT_DIR)/7_eco_3.spef
+	$(STAGE_ENV) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_4.log
+	@test -f $(LAYOUT_DIR)/7_eco_4.odb
 else
 eco: $(LAYOUT_DIR)/final.odb
 
@@ -336,9 +342,13 @@ signoff-layout:
 	@$(MAKE) final views REVISION=$(REVISION) && echo "signoff-layout $(REVISION): PASS" \
 	    || { echo "signoff-layout $(REVISION): FAIL"; exit 1; }
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
+# SIGNOFF_FLAGS=--release makes the run a release
+SIGNOFF_FLAGS ?=
+
 signoff-checks:
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -D revision=$(REVISION) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run signoff/$(TOP).toml -D revision=$(REVISION) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) check-feed-points own-checks check-views REVISION=$(REVISION) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-checks $(REVISION): FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff-checks $(REVISION): PASS"

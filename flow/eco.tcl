@@ -36,8 +36,11 @@ if {$eco_route ni {full incremental}} {
     error "eco: ECO_ROUTE is '$eco_route', not full or incremental"
 }
 puts "eco: $eco_route route"
+# Round 2 of run channels_1 (revision A) repaired to +0.105 ns on span
+# loads and came out at -0.010 ns once routed and extracted, a gap of
+# 0.115 ns, so the setup margin covers it
 set hold_margin  0.05
-set setup_margin 0.1
+set setup_margin 0.15
 
 # Wire capacitance for each net that the repair added, which has no
 # parasitics: its pins' half perimeter, a fifth more for detours, at the
@@ -274,6 +277,11 @@ if {$eco_route eq "full"} {
         foreach net [$block getNets] {
             dict set known_nets [$net getName] 1
         }
+
+        # A new net is timed on an estimate, and in run channels_1 the
+        # repairs' buf_1 drove long routed wires at 1.3 to 1.9 ns, so new
+        # buffers are buf_2 or larger
+        set_dont_use sg13g2_buf_1
         global_route -start_incremental
         repair_design -slew_margin 20 -cap_margin 20
         repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
