@@ -117,7 +117,8 @@ Writes have no wait states except where section 4.2 says.
 Each record is one or two 32-bit words. A word is transferred at a rising
 edge of ``clk`` where ``result_valid`` and ``result_ready`` are both 1. While
 ``result_valid`` is 1 and ``result_ready`` is 0, ``result_data`` and
-``result_valid`` stay unchanged. The words of a record leave in order, and
+``result_valid`` stay unchanged. While ``result_valid`` is 0,
+``result_data`` is 0. The words of a record leave in order, and
 records leave in the order they were made.
 
 The engine keeps a queue of 4 words for the port. The search never waits for

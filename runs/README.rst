@@ -38,6 +38,7 @@ channels_1  d4006c1   CTS A      +0.011      0.000   +0.053  \-        \-   \-  
 channels_1  d4006c1   CTS B      +0.004      0.000   +0.051  \-        \-   \-                channels_1.rst
 channels_1  ec15f33   sign-off A -0.010      -0.020  +0.038  0         0    \-                channels_1.rst
 channels_1  ec15f33   sign-off B +0.078      0.000   +0.050  0         0    \-                channels_1.rst
+mutants_3   (work)    bench      \-          \-      \-      \-        \-   \-                mutants_3.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted

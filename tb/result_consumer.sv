@@ -85,6 +85,8 @@ module result_consumer (
     if (!rst_n) begin
       if (result_valid !== 1'b0)
         fail("result_valid not 0 while rst_n is low");
+      if (result_data !== 32'd0)
+        fail($sformatf("result_data 0x%08h while rst_n is low", result_data));
       reset_seen = 1'b1;
       have_word0 = 1'b0;
       previous_valid = 1'b0;
@@ -99,6 +101,8 @@ module result_consumer (
       end
       if (result_valid === 1'bx)
         fail("result_valid unknown");
+      if (result_valid === 1'b0 && result_data !== 32'd0)
+        fail($sformatf("result_data 0x%08h while result_valid is 0", result_data));
 
       // presentation time of this word
       if (result_valid === 1'b1 && (!previous_valid || previous_ready || reset_seen)) begin
