@@ -93,7 +93,7 @@ $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/4_place.odb flow/report_timing.tcl con
 # =============================================================================
 # Clock tree, routing and GDS
 # =============================================================================
-.PHONY: cts route eco final gds
+.PHONY: cts route eco final gds layer-rc
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 
@@ -103,7 +103,7 @@ $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl
 
 route: $(LAYOUT_DIR)/6_route.odb
 
-$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl flow/layer_rc.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/6_route.log
 	@test -f $@
 
@@ -127,7 +127,7 @@ eco: $(LAYOUT_DIR)/final.odb
 # buffers are timed on estimated wires in the round that adds them), and
 # the last two size only. A round with nothing to repair passes its input on
 # unchanged.
-$(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl
+$(LAYOUT_DIR)/7_eco_1.odb $(LAYOUT_DIR)/7_eco_1.spef &: $(LAYOUT_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl flow/layer_rc.tcl
 	$(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_1.log
 	@test -f $(LAYOUT_DIR)/7_eco_1.spef
 
@@ -163,6 +163,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	@test -f $@
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+
+# Layer RC of the global route and the ECO stage, fitted to the extraction
+# of a routed database. The result is committed; run this after a change of
+# the floorplan, the grid or the routing layers.
+layer-rc: $(LAYOUT_DIR)/6_route.spef
+	DATABASE=$(LAYOUT_DIR)/6_route.odb SPEF=$(LAYOUT_DIR)/6_route.spef OUTPUT=flow/layer_rc.tcl \
+	    SOURCE="the routing stage of revision $(REVISION)" $(OPENROAD) -python scripts/fit_layer_rc.py
 
 # =============================================================================
 # Hand-off views

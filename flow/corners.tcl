@@ -3,6 +3,8 @@
 # -----------------------------------------------------------------------------
 # Sourced after common.tcl by the stages that repair hold.
 
+set layer_rc_file [file join [file dirname [info script]] layer_rc.tcl]
+
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $sram_root/lib/${bank_master}_fast_1p32V_m55C.lib \
                     $sram_root/lib/${buffer_master}_fast_1p32V_m55C.lib]
@@ -126,6 +128,13 @@ proc set_corner_rc {} {
         }
     }
     source $platform/setRC.tcl
+
+    # The platform's layer values come from designs that hardly use Metal5.
+    # Here Metal5 carries the long nets over the SRAM columns at about twice
+    # the platform's capacitance, which hid -2 ns from the global route in
+    # run channels_1, so values fitted to this design's extraction replace
+    # them. Vias keep the kit's cut resistances.
+    source $::layer_rc_file
     rename set_layer_rc {}
     rename set_wire_rc  {}
     rename platform_set_layer_rc set_layer_rc
