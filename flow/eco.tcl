@@ -121,6 +121,68 @@ proc size_up_drivers {} {
     return $sized
 }
 
+# Puts a buffer beside each gate that drives a long net on a path within
+# the slack limit, so that the gate drives only the buffer's input and the
+# buffer the routed wire. Many gates of the library have no larger drive
+# (nand3_1 is the only nand3), and the repair's own buffering cannot split a
+# routed net (RSZ-0075, makeBufferedNet failed), so in run channels_1 gates
+# such as these drove 60 to 120 fF at 0.7 to 0.9 ns on revision A's last
+# path. The routed net keeps its name and wires, now driven by the buffer,
+# and the gate gets a new net a few microns long. The gates are found on
+# the extracted timing at the start of the round, since a pin swap of the
+# round's repair is timed on stale parasitics.
+proc weak_drivers {slack_limit} {
+    set block [ord::get_db_block]
+    tee -quiet -variable text [list report_checks -path_delay max -corner slow -slack_max $slack_limit \
+                                   -group_path_count 100 -endpoint_path_count 1 -format full \
+                                   -fields {cap slew fanout} -digits 3]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} \
+                  $line -> capacitance delay inst_name term master]} {
+            continue
+        }
+        if {$capacitance < 0.03 || $delay < 0.35 || [regexp {^sg13g2_(buf|inv)_} $master]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "weak_drivers: cannot find cell $inst_name"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        dict set drivers [$inst getName] [list $inst $term $capacitance]
+    }
+    return $drivers
+}
+
+# Returns how many buffers it added
+proc isolate_drivers {drivers} {
+    set block [ord::get_db_block]
+    set added 0
+    dict for {name entry} $drivers {
+        lassign $entry inst term capacitance
+        set net [[$inst findITerm $term] getNet]
+        lassign [[$inst findITerm $term] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer [expr {$capacitance < 0.08 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+            error "isolate_drivers: the timer does not know net [$net getName]"
+        }
+        insert_buffer -buffer_cell $buffer -net $sta_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_isolate_${::eco_round}_$added -net_name eco_isolate_net_${::eco_round}_$added
+        puts [format "eco: %s (%s) drove %.3f pF, now through %s" $name [[$inst getMaster] getName] $capacitance $buffer]
+        incr added
+    }
+    return $added
+}
+
 # A cell's master, place and the net on each pin, so that a pin swap
 # counts as a change and its nets are routed again
 proc cell_state {inst} {
@@ -243,9 +305,9 @@ if {$eco_route eq "full"} {
     set_routing_resources
     set before [cell_states]
     if {$eco_round >= 3} {
-        # The last round sizes only: the repairs of earlier rounds added
-        # buffers that came out overloaded once routed, so this one adds no
-        # net and leaves nothing untimed
+        # The last rounds size: the repairs of earlier rounds added buffers
+        # that came out overloaded once routed, so these add no net that
+        # spans more than a few microns
         global_route -start_incremental
         for {set pass 1} {$pass <= 3} {incr pass} {
             set sized [size_up_drivers]
@@ -254,7 +316,20 @@ if {$eco_route eq "full"} {
                 break
             }
         }
+        set weak [weak_drivers 0.05]
         repair_timing -setup -setup_margin 0.03 -sequence "sizeup,swap" -repair_tns 100 -verbose
+
+        # A buffer that the round before put beside a gate speeds its short
+        # paths too. Delay cells sit at the endpoints, on short nets.
+        if {$worst_hold < 0.0} {
+            repair_timing -hold -hold_margin $hold_margin -verbose
+        }
+
+        # The timer keeps the routed net's parasitics on the gate's pin
+        # after a buffer goes in, so the buffers come last and are judged
+        # on the next round's extraction
+        set isolated [isolate_drivers $weak]
+        puts "eco: $isolated gates on paths within 0.05 ns of failing now drive through a buffer"
         set changed [legalize_changed $before]
         set nets {}
         foreach inst $changed {
@@ -270,7 +345,7 @@ if {$eco_route eq "full"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        puts "eco: sizing only, [llength $changed] cells resized, [dict size $nets] nets to route"
+        puts "eco: [llength $changed] cells resized or added, [dict size $nets] nets to route"
         global_route -end_incremental -congestion_report_file $stage_dir/${eco_output}_congestion.rpt
     } else {
         set known_nets {}
