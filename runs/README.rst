@@ -39,6 +39,7 @@ channels_1  d4006c1   CTS B      +0.004      0.000   +0.051  \-        \-   \-  
 channels_1  ec15f33   sign-off A -0.010      -0.020  +0.038  0         0    \-                channels_1.rst
 channels_1  ec15f33   sign-off B +0.078      0.000   +0.050  0         0    \-                channels_1.rst
 mutants_3   (work)    bench      \-          \-      \-      \-        \-   \-                mutants_3.rst
+rc_1 A      5e05615   routed     -0.791      -3.36   +0.007  0         0    \-                rc_1.rst
 eco_4 A     b22b78d   ECO        +0.085      0.000   +0.037  \-        0    \-                eco_4.rst
 ==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
 
