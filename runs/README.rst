@@ -9,39 +9,39 @@ with ideal clocks before the clock tree. Overflow is the global-route
 overflow and DRC the router's violation count. Area is the standard-cell
 area.
 
-==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
-Run         Commit    Stage      Setup WNS   TNS     Hold    Overflow  DRC  Area (um2)        Record
-==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
-synth_0     (work)    synthesis  \-          \-      \-      \-        \-   80,072 cells      synth_1.rst
-synth_1     5c3d1df   synthesis  \-          \-      \-      \-        \-   935,274           synth_1.rst
-place_1     5c3d1df   placement  +0.470      0.000   -0.564  \-        \-   1,138,551         place_1.rst
-place_2     2ffddde   placement  +0.031      0.000   -0.561  \-        \-   1,140,218         place_2.rst
-route_1     (trial)   routed     -1.246      -6.095  -0.055  0         0    1,203,400         route_1.rst
-route_2     7ca89a1   global rt  +0.012 cts  0.000   +0.050  3         \-   \-                route_2.rst
-signoff_0   (trial)   sign-off   -2.079      -21.72  -0.020  0         0    1,204,400         signoff_0.rst
-route_3 A   f12e890   routed     -1.240      -4.856  -0.156  0         0    1,211,486         route_3.rst
-route_3 B   f12e890   routed     \-          \-      \-      0         0    1,209,827         route_3.rst
-signoff_1   526f406   sign-off   -1.240      -4.079  -0.156  0         0    1,211,486         signoff_1.rst
-signoff_b1  526f406   sign-off   -1.402      -4.867  -0.797  0         0    1,209,827         signoff_1.rst
-route_4 A   dab2dda   routed     -1.478      -2.960  -0.089  0         0    \-                route_4.rst
-signoff_2   bd46f16   sign-off   -1.478      -2.96   -0.089  0         0    1,214,300         signoff_2.rst
-signoff_2B  bd46f16   sign-off   -0.465      -1.44   +0.004  0         0    1,212,100         signoff_2.rst
-eco_1 A     7d652be   ECO        -0.761      -12.23  +0.081  0         0    \-                eco_1.rst
-route_5 A   f36fc7c   routed     -0.102      -0.427  -0.020  0         0    \-                route_5.rst
-eco_2 A     f36fc7c   ECO, GR    +0.083      0.000   +0.051  \-        0    \-                eco_2.rst
-views_1 A   (work)    views      -1.240      \-      -0.156  \-        \-   \-                views_1.rst
-eco_3 A     61f125a   ECO        +0.023      0.000   +0.032  \-        0    \-                eco_3.rst
-mutants_2   (work)    mutants    \-          \-      \-      \-        \-   \-                mutants_2.rst
-fence_1 A   a18dec2   CTS        -2.524      -54.8   +0.051  \-        \-   \-                fence_1.rst
-fence_1 B   a18dec2   CTS        -3.891      -129    +0.042  \-        \-   \-                fence_1.rst
-channels_1  d4006c1   CTS A      +0.011      0.000   +0.053  \-        \-   \-                channels_1.rst
-channels_1  d4006c1   CTS B      +0.004      0.000   +0.051  \-        \-   \-                channels_1.rst
-channels_1  ec15f33   sign-off A -0.010      -0.020  +0.038  0         0    \-                channels_1.rst
-channels_1  ec15f33   sign-off B +0.078      0.000   +0.050  0         0    \-                channels_1.rst
-mutants_3   (work)    bench      \-          \-      \-      \-        \-   \-                mutants_3.rst
-rc_1 A      5e05615   routed     -0.791      -3.36   +0.007  0         0    \-                rc_1.rst
-eco_4 A     b22b78d   ECO        +0.085      0.000   +0.037  \-        0    \-                eco_4.rst
-==========  ========  =========  ==========  ======  ======  ========  ===  ================  ==================
+==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
+Run         Commit    Stage       Setup WNS   TNS     Hold    Overflow  DRC  Area (um2)        Record
+==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
+synth_0     (work)    synthesis   \-          \-      \-      \-        \-   80,072 cells      synth_1.rst
+synth_1     5c3d1df   synthesis   \-          \-      \-      \-        \-   935,274           synth_1.rst
+place_1     5c3d1df   placement   +0.470      0.000   -0.564  \-        \-   1,138,551         place_1.rst
+place_2     2ffddde   placement   +0.031      0.000   -0.561  \-        \-   1,140,218         place_2.rst
+route_1     (trial)   routed      -1.246      -6.095  -0.055  0         0    1,203,400         route_1.rst
+route_2     7ca89a1   global rt   +0.012 cts  0.000   +0.050  3         \-   \-                route_2.rst
+signoff_0   (trial)   sign-off    -2.079      -21.72  -0.020  0         0    1,204,400         signoff_0.rst
+route_3 A   f12e890   routed      -1.240      -4.856  -0.156  0         0    1,211,486         route_3.rst
+route_3 B   f12e890   routed      \-          \-      \-      0         0    1,209,827         route_3.rst
+signoff_1   526f406   sign-off    -1.240      -4.079  -0.156  0         0    1,211,486         signoff_1.rst
+signoff_b1  526f406   sign-off    -1.402      -4.867  -0.797  0         0    1,209,827         signoff_1.rst
+route_4 A   dab2dda   routed      -1.478      -2.960  -0.089  0         0    \-                route_4.rst
+signoff_2   bd46f16   sign-off    -1.478      -2.96   -0.089  0         0    1,214,300         signoff_2.rst
+signoff_2B  bd46f16   sign-off    -0.465      -1.44   +0.004  0         0    1,212,100         signoff_2.rst
+eco_1 A     7d652be   ECO         -0.761      -12.23  +0.081  0         0    \-                eco_1.rst
+route_5 A   f36fc7c   routed      -0.102      -0.427  -0.020  0         0    \-                route_5.rst
+eco_2 A     f36fc7c   ECO, GR     +0.083      0.000   +0.051  \-        0    \-                eco_2.rst
+views_1 A   (work)    views       -1.240      \-      -0.156  \-        \-   \-                views_1.rst
+eco_3 A     61f125a   ECO         +0.023      0.000   +0.032  \-        0    \-                eco_3.rst
+mutants_2   (work)    mutants     \-          \-      \-      \-        \-   \-                mutants_2.rst
+fence_1 A   a18dec2   CTS         -2.524      -54.8   +0.051  \-        \-   \-                fence_1.rst
+fence_1 B   a18dec2   CTS         -3.891      -129    +0.042  \-        \-   \-                fence_1.rst
+channels_1  d4006c1   CTS A       +0.011      0.000   +0.053  \-        \-   \-                channels_1.rst
+channels_1  d4006c1   CTS B       +0.004      0.000   +0.051  \-        \-   \-                channels_1.rst
+channels_1  ec15f33   sign-off A  -0.010      -0.020  +0.038  0         0    \-                channels_1.rst
+channels_1  ec15f33   sign-off B  +0.078      0.000   +0.050  0         0    \-                channels_1.rst
+mutants_3   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_3.rst
+rc_1 A      5e05615   routed      -0.791      -3.36   +0.007  0         0    \-                rc_1.rst
+eco_4 A     b22b78d   ECO         +0.085      0.000   +0.037  \-        0    \-                eco_4.rst
+==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
 parasitics scaled as sign-off scales them. Those of signoff_0 and signoff_1

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run eco_4: buffers beside weak gates on routed nets
-==================================================
+===================================================
 
 1 Cause
 =======
