@@ -792,3 +792,35 @@ pin comparison, the scan shift through every chain, a four-state reset
 simulation in Icarus, the absence of TopMetal2, flat timing, and the placed
 design's floorplan and scan targets. The records in ``runs/`` cover each run
 that decided something.
+
+16.4 Timing closure margins
+---------------------------
+
+The flow times the design at the slow corner with the same derates and
+capacitance scaling as sign-off. Its figures differ from sign-off's only
+where a stage estimates wires, so each margin is taken from a measured gap
+between the stage's estimate and the extraction that follows. The margins
+are given in the table below.
+
+===================================  ==========  =============================================
+Stage and estimate                   Margin      Measured gap
+===================================  ==========  =============================================
+clock tree and global route          hold 0.05   0.08 ns to extraction, run ``channels_1`` A
+global route, fitted layer RC        setup 0     -0.79 ns to extraction, run ``rc_1``
+ECO rounds 1 and 2, new nets         setup 0.15  0.115 ns, run ``channels_1`` round 2 of A
+ECO rounds 1 and 2, new nets         hold 0.05   0.02 ns, run ``eco_3``
+ECO rounds 3 and 4, sizing           setup 0.03  none on resized cells, run ``eco_4``
+===================================  ==========  =============================================
+
+The global route times wires with layer values fitted to the extraction of
+a routed database of this design (``flow/layer_rc.tcl``, written by
+``make layer-rc``). The platform's own values give Metal5 0.086 fF/um
+against 0.194 fF/um extracted, and Metal5 carries the long nets over the
+SRAM columns. Vias keep the kit's cut resistances. The fit must be made
+again after a change of the floorplan, the grid or the routing layers.
+
+The gaps of the clock tree and the global route are left to the ECO
+stage, which repairs on extracted parasitics. The rounds of the ECO stage
+add no net longer than a few microns once the first two have run. Gates that drive a long routed net and have no larger
+drive in the library get a buffer beside them, because the repair cannot
+split a routed net (run ``eco_4``).
