@@ -202,6 +202,33 @@ proc cell_states {} {
     return $states
 }
 
+# The nets of every cell that was added, resized or moved, and of a cell
+# that only had a pin moved to another net (a buffer or delay cell in
+# front of it, or a pin swap) just the moved pins' nets. A delay cell at
+# one SRAM input otherwise sent all of the macro's 150 or so nets to the
+# router again.
+proc nets_to_route {before changed} {
+    set nets {}
+    foreach inst $changed {
+        set name [$inst getName]
+        set same_cell 0
+        set old_nets {}
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] old_master old_location old_nets
+            set same_cell [expr {$old_master eq [[$inst getMaster] getName] && $old_location eq [$inst getLocation]}]
+        }
+        set index 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && (!$same_cell || [lindex $old_nets $index] ne [$net getName])} {
+                dict set nets [$net getName] $net
+            }
+            incr index
+        }
+    }
+    return $nets
+}
+
 # Only the repaired cells may move. Every other cell is locked through
 # legalisation.
 proc legalize_changed {before} {
@@ -331,15 +358,7 @@ if {$eco_route eq "full"} {
         set isolated [isolate_drivers $weak]
         puts "eco: $isolated gates on paths within 0.05 ns of failing now drive through a buffer"
         set changed [legalize_changed $before]
-        set nets {}
-        foreach inst $changed {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
+        set nets [nets_to_route $before $changed]
         foreach net [dict values $nets] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -380,15 +399,7 @@ if {$eco_route eq "full"} {
         # =====================================================================
         # The router keeps every other wire and routes only the nets left
         # without one
-        set nets {}
-        foreach inst $changed {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
+        set nets [nets_to_route $before $changed]
         set removed 0
         dict for {name net} $nets {
             set wire [$net getWire]
