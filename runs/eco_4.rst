@@ -81,10 +81,27 @@ this run, round 3 (sizing, 9 buffers)      +0.085       +0.037       sign-off
 The new worst path (``_055908_`` to ``_055751_``) has the same pattern, a
 nand3_1 driving 77 fF at 0.97 ns, and meets the period by 85 ps.
 
+The same round was then run on the final database of revision A from
+``make signoff`` at commit ``9030ea6`` (run ``signoff_3``, whose sizing
+rounds ended at -0.072 ns), as a fifth round of commit ``488f474`` in a
+folder of its own. It added 8 buffers and routed 24 nets again::
+
+    eco: round 5 starts at setup -0.0721 ns, hold 0.0178 ns, 1 slew, cap and fanout violations
+    eco: 8 gates on paths within 0.05 ns of failing now drive through a buffer
+    7_eco_5: slow setup WNS   0.122 ns  TNS     0.000 ns  hold WNS   0.094 ns
+
+``signoff run --only`` with the same checks passes every item there too::
+
+    pass setup/func/slow_1p08V_125C: 0.12193 ns (at least 0), _058375_/Q to _087227_/D
+    pass hold/func/fast_1p32V_m40C: 0.017847 ns (at least 0), _087259_/Q to _057073_/D
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+
 4 Not checked
 =============
 
-The database of this run is not a product of ``make signoff``. It was not
-checked for DRC, LVS, IR drop or power, and revision B was not run with
-the change. The setup margin of 0.15 ns in round 2 did not move the
+Neither database is a product of ``make signoff`` at the commit of the
+change. They were not checked for DRC, LVS, IR drop or power, and revision
+B, which met setup after its second round in ``signoff_3``, was not run
+with the change. The setup margin of 0.15 ns in round 2 did not move the
 result (-0.008 against -0.010 ns).
