@@ -295,8 +295,12 @@ proc evict_channel_drivers {{clearance 5.0}} {
         set driver ""
         set driver_channel -1
         set in_channels {}
+        # Scan data and antenna diodes follow the chain and the router, not
+        # the data flow. In run signoff_3 a diode beside a scan input in
+        # another channel had the ECO stage move an SRAM capture register
+        # 919 um to the mouth, off its clock leaf.
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
+            if {[[$iterm getMTerm] getName] eq "SCD" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
                 continue
             }
             set channel [channel_of_iterm $iterm]
@@ -326,6 +330,13 @@ proc evict_channel_drivers {{clearance 5.0}} {
     }
     dict for {name channel} $evicted {
         set inst [$block findInst $name]
+
+        # Once the clock tree stands a register stays on its leaf
+        if {[info exists ::clock_tree_built] && [[$inst getMaster] isSequential]} {
+            puts "channels: register $name drives a net out of channel $channel and stays, since the clock tree is built"
+            dict unset evicted $name
+            continue
+        }
         # A cell that an ECO locked moves too, and counts as changed there
         if {[$inst getPlacementStatus] in {FIRM COVER}} {
             error "evict_channel_drivers: $name is [$inst getPlacementStatus] in channel $channel"
