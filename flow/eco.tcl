@@ -321,11 +321,16 @@ if {$eco_route eq "full"} {
     if {$eco_round > 1 && $electrical == 0 && $worst_setup >= 0.0 && $worst_hold >= 0.0} {
         # Nothing left for this round: its output is its input
         puts "eco: round $eco_round has nothing to repair"
+        # A copy keeps its source's time, which make may then take as older
+        # than its input, so the copies are stamped now
         write_db $stage_dir/$eco_output.odb
         file copy -force $stage_dir/$eco_input.spef $stage_dir/$eco_output.spef
         write_db $stage_dir/final.odb
         write_def $stage_dir/final.def
         file copy -force $stage_dir/$eco_input.spef $stage_dir/final.spef
+        foreach copy [list $eco_output.spef final.spef] {
+            file mtime $stage_dir/$copy [clock seconds]
+        }
         exit 0
     }
     remove_fillers
