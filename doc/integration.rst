@@ -274,8 +274,11 @@ that measured them.
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup                          revision A 10 ps short (-0.0103 ns, 2       channels_1
-                               endpoints); B met (+0.0778 ns); hold met
+setup                          revision A 72 ps short (-0.0721 ns, 1       signoff_3
+                               endpoint); B met (+0.1524 ns); hold met
                                in both
-DRC of revision A              not run on the layout of channels_1         channels_1
+clock slew, typical corner     revision B 178.57 ps on one SRAM capture    signoff_3
+                               register (limit 150 ps); A met
+hand-off views                 built from run signoff_3, which does not    signoff_3
+                               sign off; the flow has changed since
 =============================  ==========================================  ==================

@@ -41,6 +41,8 @@ channels_1  ec15f33   sign-off B  +0.078      0.000   +0.050  0         0    \- 
 mutants_3   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_3.rst
 rc_1 A      5e05615   routed      -0.791      -3.36   +0.007  0         0    \-                rc_1.rst
 eco_4 A     b22b78d   ECO         +0.085      0.000   +0.037  \-        0    \-                eco_4.rst
+signoff_3   9030ea6   sign-off A  -0.072      -0.072  +0.018  0         0    1,217,450         signoff_3.rst
+signoff_3   9030ea6   sign-off B  +0.152      0.000   +0.049  0         0    1,219,320         signoff_3.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
