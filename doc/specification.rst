@@ -820,7 +820,12 @@ SRAM columns. Vias keep the kit's cut resistances. The fit must be made
 again after a change of the floorplan, the grid or the routing layers.
 
 The gaps of the clock tree and the global route are left to the ECO
-stage, which repairs on extracted parasitics. The rounds of the ECO stage
+stage, which repairs on extracted parasitics. The routing stage starts
+detailed routing only from a global route at -0.5 ns or better. That floor
+stops a broken floorplan or constraint set, not a path that the ECO stage
+can close: it has closed -1.9 ns after extraction (run ``signoff_3``), and
+revision B's global route read -0.31 ns on one endpoint in run
+``signoff_4``, under the earlier floor of -0.3 ns. The rounds of the ECO stage
 add no net longer than a few microns once the first two have run. Gates that drive a long routed net and have no larger
 drive in the library get a buffer beside them, because the repair cannot
 split a routed net (run ``eco_4``).

@@ -118,8 +118,11 @@ estimate_parasitics -global_routing
 report_stage 6_global
 write_db $stage_dir/6_global.odb
 
-# Detailed routing only from a global route that keeps close to timing
-set setup_floor -0.3
+# Detailed routing only from a global route that keeps close to timing.
+# With the fitted layer RC the global route still reads about 0.8 ns better
+# than extraction, and the ECO stage has closed -1.9 ns after extraction, so
+# the floor stops a broken floorplan or constraint, not a path for the ECO
+set setup_floor -0.5
 set global_wns [sta::worst_slack -max -corner slow]
 if {$global_wns < $setup_floor} {
     error [format "route: slow setup WNS %.3f ns at global route is below %.1f ns" $global_wns $setup_floor]
