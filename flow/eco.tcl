@@ -183,6 +183,73 @@ proc isolate_drivers {drivers} {
     return $added
 }
 
+# The worst pin of each limit and corner. The violator list and the
+# violation counts of the timer leave out an SRAM output pin over its
+# capacitance limit (run signoff_4, revision B: 64.17 fF against 64 on a
+# read data pin), while the worst-pin report shows it, so the rounds read
+# that report too.
+proc worst_limit_violations {} {
+    set pins {}
+    foreach check {max_slew max_capacitance} {
+        foreach corner {slow fast} {
+            tee -quiet -variable text [list report_check_types -$check -corner $corner]
+            foreach line [split $text "\n"] {
+                if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+                    lappend pins [list $check $corner $pin]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# An SRAM output pin cannot be sized, so a pin over its limit drives a
+# buffer beside it, and the buffer drives the routed wire. Only an RE
+# buffer's read data may take one (2.19 ns of setup slack on the pin of run
+# signoff_4); a bank's read path must stay bare wire, so a bank pin over a
+# limit stops the stage.
+proc buffer_macro_outputs {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    set seen {}
+    while {$added < 32} {
+        set target ""
+        foreach violation [worst_limit_violations] {
+            lassign $violation check corner pin_name
+            if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} {
+                error "buffer_macro_outputs: cannot read pin $pin_name"
+            }
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [dict exists $seen $pin_name]} {
+                continue
+            }
+            set iterm [$inst findITerm [string map {\\ ""} $term]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $::buffer_master} {
+                error "buffer_macro_outputs: $pin_name is over its $check limit at $corner, and a bank's read data takes no buffer"
+            }
+            set target [list $pin_name $check $corner $iterm]
+            break
+        }
+        if {$target eq ""} {
+            break
+        }
+        lassign $target pin_name check corner iterm
+        dict set seen $pin_name 1
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_macro_${::eco_round}_$added -net_name eco_macro_net_${::eco_round}_$added
+        puts "eco: $pin_name over its $check limit at $corner, now drives sg13g2_buf_4"
+        incr added
+    }
+    return $added
+}
+
 # A cell's master, place and the net on each pin, so that a pin swap
 # counts as a change and its nets are routed again
 proc cell_state {inst} {
@@ -313,7 +380,7 @@ if {$eco_route eq "full"} {
     read_corner_parasitics $stage_dir/$eco_input.spef
     report_stage ${eco_output}_extracted_before
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                          + [sta::max_fanout_violation_count]}]
+                          + [sta::max_fanout_violation_count] + [llength [worst_limit_violations]]}]
     set worst_setup [sta::worst_slack -max -corner slow]
     set worst_hold  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     puts [format "eco: round %d starts at setup %.4f ns, hold %.4f ns, %d slew, cap and fanout violations" \
@@ -362,6 +429,8 @@ if {$eco_route eq "full"} {
         # on the next round's extraction
         set isolated [isolate_drivers $weak]
         puts "eco: $isolated gates on paths within 0.05 ns of failing now drive through a buffer"
+        set buffered [buffer_macro_outputs]
+        puts "eco: $buffered SRAM output pins over a limit now drive a buffer"
         set changed [legalize_changed $before]
         set nets [nets_to_route $before $changed]
         foreach net [dict values $nets] {
