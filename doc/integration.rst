@@ -274,11 +274,14 @@ that measured them.
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup                          revision A 72 ps short (-0.0721 ns, 1       signoff_3
-                               endpoint); B met (+0.1524 ns); hold met
-                               in both
-clock slew, typical corner     revision B 178.57 ps on one SRAM capture    signoff_3
-                               register (limit 150 ps); A met
-hand-off views                 built from run signoff_3, which does not    signoff_3
-                               sign off; the flow has changed since
+capacitance                    revision B 64.17 fF on one read data pin    signoff_4
+                               of the second RE buffer (limit 64 fF);
+                               A met
+setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_4
+                               at sign-off; met
+revision B's layout            stages after the clock tree from a second   signoff_4
+                               clone of a later commit, not from one
+                               ``make signoff``
+hand-off views of B            built from run signoff_4, before the ECO    signoff_4
+                               stage's fix for the pin above
 =============================  ==========================================  ==================

@@ -43,6 +43,9 @@ rc_1 A      5e05615   routed      -0.791      -3.36   +0.007  0         0    \- 
 eco_4 A     b22b78d   ECO         +0.085      0.000   +0.037  \-        0    \-                eco_4.rst
 signoff_3   9030ea6   sign-off A  -0.072      -0.072  +0.018  0         0    1,217,450         signoff_3.rst
 signoff_3   9030ea6   sign-off B  +0.152      0.000   +0.049  0         0    1,219,320         signoff_3.rst
+signoff_4   04b8902   global B    -0.314      -0.314  +0.050  0         \-   \-                signoff_4.rst
+signoff_4   04b8902   sign-off A  +0.052      0.000   +0.046  0         0    1,214,679         signoff_4.rst
+signoff_4   d6cb4bf   sign-off B  +0.017      0.000   +0.050  0         0    1,216,916         signoff_4.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
