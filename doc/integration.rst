@@ -276,12 +276,13 @@ Item                           Status                                      Run
 =============================  ==========================================  ==================
 capacitance                    revision B 64.17 fF on one read data pin    signoff_4
                                of the second RE buffer (limit 64 fF);
-                               A met
+                               A met; 60.68 fF after the ECO stage's fix   eco_5
 setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_4
                                at sign-off; met
 revision B's layout            stages after the clock tree from a second   signoff_4
                                clone of a later commit, not from one
                                ``make signoff``
-hand-off views of B            built from run signoff_4, before the ECO    signoff_4
-                               stage's fix for the pin above
+hand-off views of B            built from run eco_5, B's last ECO rounds   eco_5
+                               with the fix for the pin above; A's from
+                               run signoff_4
 =============================  ==========================================  ==================
