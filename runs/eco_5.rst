@@ -70,8 +70,11 @@ slack, clocks and routing pass on the result::
     PASS  clocks       16 of 16 items passed, 387 s
     SIGNOFF PARTIAL ntn_sync_engine-b (not signed off): 9 passed; not run: ...
 
-Sign-off's DRC and LVS on this database had not finished when this
-record was written, and are not counted here.
+Sign-off's DRC and LVS, run on the same database in a second ``--only``
+run, pass as well::
+
+    PASS  lvs          11 of 11 items passed, 1060 s
+    PASS  drc          3 of 3 items passed, 3568 s
 
 The views of revision B are committed from this run. Its LEF is the same
 as that of run ``signoff_4``, and the Liberty views differ in their timing.
