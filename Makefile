@@ -317,13 +317,15 @@ utilization:
 reset-xcheck:
 	$(RESET_XCHECK)
 
+# The bank proof works in the revision's own folder, because make signoff
+# runs both revisions' checks at once and the proof empties its folder
 own-checks:
 	@failed=""; \
 	$(GDS_LAYERS) || failed="$$failed gds-layers"; \
 	$(UTILIZATION) || failed="$$failed utilization"; \
 	$(RESET_XCHECK) || failed="$$failed reset-xcheck"; \
 	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LAYOUT_DIR) $(FINAL_NETLIST) || failed="$$failed scan-sim"; \
-	BUILD=$(abspath $(BUILD)) bash formal/run.sh || failed="$$failed proof"; \
+	BUILD=$(abspath $(LAYOUT_DIR)) bash formal/run.sh || failed="$$failed proof"; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL (failed:$$failed)"; exit 1; fi; \
 	echo "own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof)"
 
@@ -350,7 +352,8 @@ signoff-layout:
 	    || { echo "signoff-layout $(REVISION): FAIL"; exit 1; }
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
-# SIGNOFF_FLAGS=--release makes the run a release
+# SIGNOFF_FLAGS=--release makes the run a release. The two can't be given
+# together, since a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
 signoff-checks:

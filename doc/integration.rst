@@ -265,24 +265,22 @@ same chains, register for register, and one set of test patterns serves
 both. Revision B's scan wires are longer than they would be in an order of
 its own; they carry data only while shifting, and the shift mode is timed.
 
-9 Open items
-============
+9 Known limits
+==============
 
-The block is not signed off. The items below were open at the last run
-that measured them.
+Both revisions are signed off at release 1.0 (run signoff_5), and the
+hand-off views of both come from that run's build. The items below are
+known limits that an integrator may meet.
 
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-capacitance                    revision B 64.17 fF on one read data pin    signoff_4
-                               of the second RE buffer (limit 64 fF);
-                               A met; 60.68 fF after the ECO stage's fix   eco_5
-setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_4
-                               at sign-off; met
-revision B's layout            stages after the clock tree from a second   signoff_4
-                               clone of a later commit, not from one
-                               ``make signoff``
-hand-off views of B            built from run eco_5, B's last ECO rounds   eco_5
-                               with the fix for the pin above; A's from
-                               run signoff_4
+setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_5
+                               at sign-off; met, the thinnest of the
+                               block
+hold margin                    +0.0458 ns (A) and +0.0496 ns (B) at the    signoff_5
+                               fast corner; met
+placed cells                   76,041 (A) and 75,992 (B), above the        signoff_5
+                               estimate of 32,000 at the smallest lane
+                               count
 =============================  ==========================================  ==================

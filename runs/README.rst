@@ -47,6 +47,8 @@ signoff_4   04b8902   global B    -0.314      -0.314  +0.050  0         \-   \- 
 signoff_4   04b8902   sign-off A  +0.052      0.000   +0.046  0         0    1,214,679         signoff_4.rst
 signoff_4   d6cb4bf   sign-off B  +0.017      0.000   +0.050  0         0    1,216,916         signoff_4.rst
 eco_5 B     4e5212e   ECO         +0.017      0.000   +0.050  \-        0    \-                eco_5.rst
+signoff_5   751d3d7   sign-off A  +0.052      0.000   +0.046  0         0    1,214,679         signoff_5.rst
+signoff_5   751d3d7   sign-off B  +0.017      0.000   +0.050  0         0    1,216,936         signoff_5.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
