@@ -19,7 +19,7 @@ ntn_sync_engine-a,wire_length_um,3.83194e+06
 ntn_sync_engine-b,bench_lanes,4
 ntn_sync_engine-b,bench_sample_latency_cycles,6
 ntn_sync_engine-b,bench_search_cycles,16752
-ntn_sync_engine-b,cell_area_um2,1.21692e+06
+ntn_sync_engine-b,cell_area_um2,1.21694e+06
 ntn_sync_engine-b,core_area_um2,4.1271e+06
 ntn_sync_engine-b,die_area_um2,4.18195e+06
 ntn_sync_engine-b,excepted_endpoints,3329
@@ -32,4 +32,4 @@ ntn_sync_engine-b,search_cycles_times_lanes,67008
 ntn_sync_engine-b,setup_slack_ns,0.017466
 ntn_sync_engine-b,synth_cells,61916
 ntn_sync_engine-b,timed_endpoints,56126
-ntn_sync_engine-b,wire_length_um,4.11482e+06
+ntn_sync_engine-b,wire_length_um,4.11487e+06
