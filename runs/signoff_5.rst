@@ -138,6 +138,19 @@ after the release runs. Only revision B's cell area and wire length moved
 
 The sign-off of this release did not run inside ``make signoff`` itself,
 but by its check target on the same build, since the flags given to the
-run were refused. Revision B's thinnest margin, the ``result_ready``
-input at +0.0175 ns, and the sweep return multiplexer closed by the ECO
-stage are as in run ``signoff_4``, and neither was traced further.
+run were refused. A ``make signoff SIGNOFF_FLAGS=--release`` in one
+piece has not run, nor has ``make signoff`` with the proof's folder per
+revision.
+
+Revision B's thinnest margin is the ``result_ready`` input at +0.0175 ns.
+Sign-off's report shows the input delay launched from the clock pin of the
+reference register at its late arrival, with the 5% derate on the tree,
+0.19 ns after the mean arrival of 3.836 ns::
+
+    0.0009    4.0218 ^ _106015_/CLK (sg13g2_sdfrbpq_1)
+    3.7000    7.7218 ^ input external delay
+              10.8971   data arrival time
+
+The flow's own report of the same path gave +0.137 ns; the reason for the
+difference was not traced. The sweep return multiplexer is closed by the
+ECO stage, as in run ``signoff_4``, not at placement.
