@@ -174,7 +174,7 @@ layer-rc: $(LAYOUT_DIR)/6_route.spef
 # =============================================================================
 # Hand-off views
 # =============================================================================
-.PHONY: views views-commit check-views
+.PHONY: views views-commit views-repeat check-views
 
 VIEWS_DIR    := $(LAYOUT_DIR)/views
 VIEWS_LOGS   ?= $(LAYOUT_DIR)
@@ -221,6 +221,12 @@ views-commit: $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_D
 	mkdir -p views/$(REVISION)
 	cp $^ views/$(REVISION)/
 	@ls -l views/$(REVISION)
+
+# Writes the timing models of the routed database three times (two sessions
+# side by side in opposite corner order, one with a larger environment) and
+# compares them byte for byte
+views-repeat:
+	THREADS=2 scripts/views_repeat.sh $(LAYOUT_DIR)/final.odb $(REVISION) $(LAYOUT_DIR)/views_repeat
 
 # Reads the views as they stand, so a missing view fails instead of being built
 check-views:
