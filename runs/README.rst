@@ -49,6 +49,8 @@ signoff_4   d6cb4bf   sign-off B  +0.017      0.000   +0.050  0         0    1,2
 eco_5 B     4e5212e   ECO         +0.017      0.000   +0.050  \-        0    \-                eco_5.rst
 signoff_5   751d3d7   sign-off A  +0.052      0.000   +0.046  0         0    1,214,679         signoff_5.rst
 signoff_5   751d3d7   sign-off B  +0.017      0.000   +0.050  0         0    1,216,936         signoff_5.rst
+views_2 B   62cdf54   views       \-          \-      \-      \-        \-   \-                views_2.rst
+trace_1 B   (work)    timing      +0.018      0.000   +0.050  \-        \-   \-                trace_1.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -68,6 +70,10 @@ H 1712.34 um). Runs route_3 and later use that netlist.
 
 The figures of eco_3 are sign-off's, on the ECO stage's database of route_5
 A. Those of fence_1 are the flow's at the clock tree stage.
+
+The figures of trace_1 are sign-off's on run signoff_5's database of
+revision B, which the trace reproduced. The flow read +0.1895 ns on the same
+path.
 
 The figures of channels_1 are the flow's at the clock tree stage, and
 sign-off's on each revision's final database (A after its fourth ECO

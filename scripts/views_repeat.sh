@@ -1,17 +1,20 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# views_repeat.sh : writes the timing models of one routed database in three
+# views_repeat.sh : writes the timing models of one routed database in four
 # folders and compares them byte for byte
 #
 #   scripts/views_repeat.sh DATABASE REVISION WORK [VIEWS_SCRIPT]
 #
 # Folders first and second are started side by side, first writing the
 # corners slow, typical, fast and second fast, typical, slow, one session a
-# corner as the flow does. Folder padded writes them again with 3,000 bytes
-# more in the environment, which moves the tool's heap. Every model of the
-# three folders must be the same file. VIEWS_SCRIPT (flow/views.tcl unless
-# given) lets an older writer be tried the same way.
-# Exits 0 only if all nine models were written and all three corners agree.
+# corner as the flow does. Folders padded and heap then write them again side
+# by side, padded with 3,000 bytes more in the environment and heap with
+# glibc's mmap threshold at 4 KiB, which move the tool's heap objects.
+# The second of these made the writer of release 1.0 put the clk and hclk
+# groups of hresetn the other way round. Every model of the four folders
+# must be the same file. VIEWS_SCRIPT (flow/views.tcl unless given) lets an
+# older writer be tried the same way.
+# Exits 0 only if all twelve models were written and every corner agrees.
 # -----------------------------------------------------------------------------
 set -u
 database=$(realpath "$1")
@@ -26,8 +29,9 @@ threads=${THREADS:-2}
 
 # Each folder looks like a checkout with build/REVISION/final.odb, so that
 # the models name the same origin
+folders="first second padded heap"
 rm -rf "$work"
-for folder in first second padded; do
+for folder in $folders; do
     mkdir -p "$work/$folder/build/$revision" "$work/$folder/flow"
     for entry in "$repo"/*; do
         case $(basename "$entry") in build|flow) ;; *) ln -s "$entry" "$work/$folder/" ;; esac
@@ -52,12 +56,14 @@ write() {
 write first slow typical fast &
 write second fast typical slow &
 wait
-PADDING=$(head -c 3000 /dev/zero | tr '\0' x) write padded typical slow fast
+PADDING=$(head -c 3000 /dev/zero | tr '\0' x) write padded typical slow fast &
+GLIBC_TUNABLES=glibc.malloc.mmap_threshold=4096 write heap typical fast slow &
+wait
 
 status=0
 for corner in slow typical fast; do
     reference=$work/first/build/$revision/views/ntn_sync_engine_$corner.lib
-    for folder in first second padded; do
+    for folder in $folders; do
         model=$work/$folder/build/$revision/views/ntn_sync_engine_$corner.lib
         if [ ! -s "$model" ]; then
             echo "views_repeat: $folder has no $corner model"
