@@ -270,3 +270,52 @@ table below and replaces the fix and coverage of R13.
        ``scripts/check_floorplan.tcl`` (free area of B against A, all ten
        macros inside the narrowed core, centre of the upper arm at least
        200 um wide)
+
+3 Review of release 1.0
+=======================
+
+A functional review of release 1.0's RTL against the requirements and the
+interface and unit documents found one fault and one gap in the top-level
+testbench. Both rows are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The ramp rotator took RAMP_RATE straight from the live configuration
+       set, which a COMMIT can replace while a search runs, because the copy
+       waits only for the predictor. A COMMIT with changed rates during the
+       search of capture m rotated the cells drained before the copy by the
+       old phase and the rest by the new one, so the sums of capture m mixed
+       two rates. The interface gives one phase per capture.
+     - medium
+     - Fixed. The rotator registers both rates at ``search_start`` and holds
+       them to the last bank write. RAMP_RATE is the only word of the set
+       that a search reads (Interface 4.2 lists every word with its reader),
+       and a COMMIT during a search takes effect at the next capture.
+     - testbench run ``test=ramp_commit`` (inside ``test=commit_sweep``):
+       COMMIT of new rates in the first pass, the middle pass, the last pass
+       and the final drain of capture 5's search, peak records against the
+       model. It fails on release 1.0's RTL (peak metric 192,833 against
+       777,769 at all four points). The search units bench changes the rates
+       during a search and fails on release 1.0's rotator.
+   * - F2
+     - The testbench's frames are compressed, so the strobe that ends
+       subframe 9 always came before ``extract_done``. At the sample rate
+       ``extract_done`` comes first and the launch waits for the strobe.
+       That path never ran at the top level, and the schedule check had no
+       figure for it.
+     - medium
+     - None in the RTL. The launch timing is now stated exactly in
+       "ntn_sync_engine: Control, Crossings and Result Port", section 5.3:
+       the count is N + 3 when the strobe comes later.
+     - testbench run ``test=real_rate`` (inside ``test=nco_load``): two
+       captures with subframe 9 at 64 cycles a sample and strobes 122,880
+       cycles apart, every completion record at exactly 16,730 cycles at
+       LANES = 4

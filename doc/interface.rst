@@ -264,6 +264,24 @@ and then completes. A held write is therefore never lost and never changes a
 set that is being copied. Reads and writes to other registers complete without
 wait states. After the copy STATUS.CONFIG_VALID is 1.
 
+The copied set is read by two units, as the table below gives. A unit that
+reads the set takes the words it needs when its run starts and holds them to
+the end of that run, so every run works from one set. A COMMIT during a
+search therefore takes effect at the next capture's search, and a COMMIT
+during a predictor run at the next prediction.
+
+=========================  ===============  ===================================  ============================================
+Words                      Offsets          Read by                              When
+=========================  ===============  ===================================  ============================================
+SAT_POS_X to SAT_ACC_Z     0x100 to 0x120   Doppler predictor                    during each predictor run, which the copy
+                                                                                 never overlaps
+EPOCH_TAG                  0x124            Doppler predictor                    same
+UE_POS_X to UE_POS_Z       0x128 to 0x130   Doppler predictor                    same
+CARRIER                    0x134            Doppler predictor                    same
+RAMP_RATE                  0x138            ramp rotator (search)                taken once at each search's launch, held to
+                                                                                 its last bank write
+=========================  ===============  ===================================  ============================================
+
 The table below gives the outcome where requests meet on one resource.
 
 =================================================  =========================================================
@@ -272,6 +290,8 @@ Case                                               Outcome
 staged write while a COMMIT is pending             held until the copy is acknowledged, then written
 COMMIT while a COMMIT is pending                   held until the copy is acknowledged, then a new request
 COMMIT during a predictor run                      copy after the run ends; the run used the old set
+COMMIT during a search                             copied at once; the running capture keeps the old
+                                                   RAMP_RATE, the next capture uses the new one
 START and STOP in one write                        STOP
 START while windows run                            no effect
 STOP during a search                               search completes, window abandoned, no peak record

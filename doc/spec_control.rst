@@ -220,9 +220,18 @@ in progress is discarded.
 5.3 Search launch and cycle count
 ---------------------------------
 
-The search of capture m starts one cycle after the later of the strobe that
-ends subframe 9 and the extractor's ``extract_done``. The RE buffer swaps
-halves at that start. The cycle count is the number of ``clk`` edges from the
+The search of capture m is launched by the strobe that ends subframe 9 or
+by the extractor's ``extract_done``, whichever comes later, and
+``search_start`` is the registered launch. When ``extract_done`` comes
+later, ``search_start`` is high in the cycle after it. When the strobe comes
+later, the capture is marked complete at the edge after the one that took
+the strobe, the launch follows in the next cycle, and ``search_start`` is
+sampled at the third edge after the one that took the strobe. With the
+search schedule of N edges from that sample to the last bank write, the
+count is N + max(3, 38 - d) for a strobe d cycles after the last sample of
+subframe 9: N + 22 for the bench's compressed frames (d = 16) and N + 3 at
+the sample rate (d = 48). The RE buffer swaps halves at the launch, and the
+ramp rotator takes RAMP_RATE at ``search_start`` for the whole search. The cycle count is the number of ``clk`` edges from the
 edge that took the strobe to the edge of the last bank write, which is the
 edge that ends the last cycle with ``pipeline_busy`` at 1. It saturates at
 65,535. The completion record and SEARCH_CYCLES carry this count, and the

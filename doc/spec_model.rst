@@ -117,7 +117,10 @@ window                     starts at the first frame strobe after START once
 capture                    the 1,920 output samples of that subframe 9, taken
                            in input order, through the extractor model
 search                     the captures in order through the search model,
-                           then the sweep and the peak record
+                           each rotated by the RAMP_RATE that its search
+                           took at launch (a COMMIT during the search of
+                           capture m applies from capture m + 1), then the
+                           sweep and the peak record
 =========================  ===================================================
 
 Every bank word takes at most one update per capture, so the bank contents
@@ -169,6 +172,12 @@ In every window case the peak is at least 6.1 dB above any other metric and
 in frame 4, 1,000 ms after the first, which moves the Doppler shift of
 frames 4 to 7 by 284 Hz.
 
+Two further cases cover a COMMIT during a search and the sample rate.
+``ramp_commit`` (cell 503, f = 3, ramp 1, 3 dB) commits new ramp rates
+during the search of capture 5, and its peak metric of 777,769 lies 4.2 dB
+above the next hypothesis. ``real_rate`` (cell 131, f = 4, 10 dB) plays
+subframe 9 at 64 cycles a sample over two captures and ends no window.
+
 6 Model tests
 =============
 
@@ -197,6 +206,14 @@ R1                                 with the rotation (-j)^(kn) the
                                    loses 5.8 dB and offsets 0 and 4 nearly tie
 latency and load                   every output 6 cycles after its input, two
                                    different predictions loaded
+ramp rates per capture             capture m keeps its rates when new ones
+                                   are committed during its search, and every
+                                   cut of capture 5's updates up to cell 503
+                                   changes ``ramp_commit``'s peak record;
+                                   unchanged rates and an early true cell are
+                                   rejected
+real rate                          ``real_rate``'s strobe ending subframe 9
+                                   comes after ``extract_done``
 committed cases                    the files in ``tests/cases`` equal a fresh
                                    run of the generator
 =================================  ============================================

@@ -174,8 +174,11 @@ most 21,120 in magnitude, so it needs no saturation.
 
 For capture ``m`` the phase of ramp ``r`` is
 ``round(RAMP_RATE_r m^2 / 2^6) mod 1024`` in units of ``2 pi / 1024``,
-computed in two register stages from ``capture_index`` and the rates,
-which must be stable during the search. The rotator multiplies each
+computed in two register stages from ``capture_index`` and the rates.
+The rates are registered from RAMP_RATE on the cycle of ``search_start``
+and held for the whole search, so a COMMIT during the search applies from
+the next capture and every cell of a capture gets one phase.
+``capture_index`` is held by the sequencer from the launch. The rotator multiplies each
 correlation by ``e^(+j 2 pi theta_r(m))``, which removes a residual phase
 of ``-RAMP_RATE_r m^2 2^-16`` turns in capture ``m``. The cosine and sine
 come from ``sine_cosine_table`` and are truncated to 8 bits (``cos / 2^4``).

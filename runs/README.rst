@@ -51,6 +51,8 @@ signoff_5   751d3d7   sign-off A  +0.052      0.000   +0.046  0         0    1,2
 signoff_5   751d3d7   sign-off B  +0.017      0.000   +0.050  0         0    1,216,936         signoff_5.rst
 views_2 B   62cdf54   views       \-          \-      \-      \-        \-   \-                views_2.rst
 trace_1 B   (work)    timing      +0.018      0.000   +0.050  \-        \-   \-                trace_1.rst
+mutants_4   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_4.rst
+spares_1    (work)    placement   \-          \-      \-      \-        \-   5,116.6 spares    spares_1.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted

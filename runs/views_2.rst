@@ -1,6 +1,6 @@
-===============================================================
+=============================================================
 Run views_2: timing models that depend only on their database
-===============================================================
+=============================================================
 
 1 Fault
 =======
