@@ -393,3 +393,65 @@ signoff:
 	$(MAKE) compare-pins || failed="$$failed compare-pins"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff: PASS"
+
+# =============================================================================
+# Release 1.0 databases
+# =============================================================================
+.PHONY: release-1.0-unpack release-1.0-archive release-1.0-rebuild
+
+# The routed databases of release 1.0 are kept compressed in release/1.0, so
+# that a change after hand-off starts from them without four hours of layout.
+# They are byte for byte what the flow at the release commit builds.
+RELEASE_1_0        := release/1.0
+RELEASE_1_0_COMMIT := 62cdf54
+RELEASE_1_0_BUILD  := $(BUILD)/release_1_0
+
+release-1.0-unpack: $(RELEASE_1_0_BUILD)/a/final.odb $(RELEASE_1_0_BUILD)/b/final.odb
+
+$(RELEASE_1_0_BUILD)/%/final.odb: $(RELEASE_1_0)/ntn_sync_engine_%.odb.xz $(RELEASE_1_0)/SHA256SUMS
+	mkdir -p $(@D)
+	xz -dc $< > $@.part
+	@expected=$$(awk '$$2 == "ntn_sync_engine_$*.odb" {print $$1}' $(RELEASE_1_0)/SHA256SUMS); \
+	actual=$$(sha256sum < $@.part | cut -d' ' -f1); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	    echo "release-1.0-unpack: $* database does not match SHA256SUMS"; exit 1; fi
+	mv $@.part $@
+
+# Writes the archive from a build of the release commit (RELEASED=its build
+# folder), with the synthesized netlist, each revision's final netlist and
+# the constraints as used
+RELEASED ?= $(RELEASE_1_0_BUILD)/source/build
+release-1.0-archive:
+	mkdir -p $(RELEASE_1_0)
+	for revision in a b; do \
+	    xz -T 4 -9 -c $(RELEASED)/$$revision/final.odb > $(RELEASE_1_0)/ntn_sync_engine_$$revision.odb.xz; \
+	    xz -T 4 -9 -c $(RELEASED)/$$revision/final.v > $(RELEASE_1_0)/ntn_sync_engine_$$revision.v.xz; \
+	    for mode in func shift; do \
+	        cp $(RELEASED)/$$revision/views/ntn_sync_engine_$$mode.sdc $(RELEASE_1_0)/ntn_sync_engine_$${revision}_$$mode.sdc; \
+	    done; \
+	done
+	xz -T 4 -9 -c $(RELEASED)/synth/ntn_sync_engine.v > $(RELEASE_1_0)/ntn_sync_engine_synth.v.xz
+	(cd $(RELEASED) && sha256sum a/final.odb b/final.odb a/final.v b/final.v synth/ntn_sync_engine.v) \
+	    | sed -e 's# \([ab]\)/final\.\(odb\|v\)$$# ntn_sync_engine_\1.\2#' -e 's# synth/ntn_sync_engine\.v$$# ntn_sync_engine_synth.v#' \
+	    > $(RELEASE_1_0)/SHA256SUMS
+	cat $(RELEASE_1_0)/SHA256SUMS
+
+# Builds both layouts again from the release commit, in a folder of their
+# own, and compares the databases with the archive (about four hours)
+release-1.0-rebuild:
+	rm -rf $(RELEASE_1_0_BUILD)/source
+	mkdir -p $(RELEASE_1_0_BUILD)/source
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_BUILD)/source
+	cd $(RELEASE_1_0_BUILD)/source && $(MAKE) synth BUILD=build THREADS=6 && \
+	    { $(MAKE) build/a/4_place.odb REVISION=a BUILD=build THREADS=6 > build_a.log 2>&1 & a=$$!; \
+	      $(MAKE) build/b/4_gpl.odb REVISION=b BUILD=build THREADS=6 > build_b.log 2>&1 & b=$$!; \
+	      wait $$a; status=$$?; wait $$b && [ $$status -eq 0 ]; } && \
+	    { $(MAKE) final views REVISION=a BUILD=build THREADS=6 >> build_a.log 2>&1 & a=$$!; \
+	      $(MAKE) final views REVISION=b BUILD=build THREADS=6 >> build_b.log 2>&1 & b=$$!; \
+	      wait $$a; status=$$?; wait $$b && [ $$status -eq 0 ]; }
+	@for revision in a b; do \
+	    expected=$$(awk -v name=ntn_sync_engine_$$revision.odb '$$2 == name {print $$1}' $(RELEASE_1_0)/SHA256SUMS); \
+	    actual=$$(sha256sum < $(RELEASE_1_0_BUILD)/source/build/$$revision/final.odb | cut -d' ' -f1); \
+	    if [ "$$expected" = "$$actual" ]; then echo "release-1.0-rebuild $$revision: same as the archive"; \
+	    else echo "release-1.0-rebuild $$revision: DIFFERS from the archive"; exit 1; fi; \
+	done
