@@ -49,6 +49,8 @@ signoff_4   d6cb4bf   sign-off B  +0.017      0.000   +0.050  0         0    1,2
 eco_5 B     4e5212e   ECO         +0.017      0.000   +0.050  \-        0    \-                eco_5.rst
 signoff_5   751d3d7   sign-off A  +0.052      0.000   +0.046  0         0    1,214,679         signoff_5.rst
 signoff_5   751d3d7   sign-off B  +0.017      0.000   +0.050  0         0    1,216,936         signoff_5.rst
+signoff_6   62cdf54   sign-off A  +0.052      0.000   +0.046  0         0    1,214,679         signoff_6.rst
+signoff_6   62cdf54   sign-off B  +0.017      0.000   +0.050  0         0    1,216,936         signoff_6.rst
 views_2 B   62cdf54   views       \-          \-      \-      \-        \-   \-                views_2.rst
 trace_1 B   (work)    timing      +0.018      0.000   +0.050  \-        \-   \-                trace_1.rst
 mutants_4   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_4.rst
