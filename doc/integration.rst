@@ -268,19 +268,20 @@ its own; they carry data only while shifting, and the shift mode is timed.
 9 Known limits
 ==============
 
-Both revisions are signed off at release 1.0 (run signoff_5), and the
-hand-off views of both come from that run's build. The items below are
-known limits that an integrator may meet.
+Both revisions are signed off at release 1.0.1 (run signoff_6), whose
+layouts are release 1.0's, and the hand-off views of both come from that
+run's build. Release 1.0's timing models held the same arcs in another
+order. The items below are known limits that an integrator may meet.
 
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_5
+setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_6
                                at sign-off; met, the thinnest of the
                                block
-hold margin                    +0.0458 ns (A) and +0.0496 ns (B) at the    signoff_5
+hold margin                    +0.0458 ns (A) and +0.0496 ns (B) at the    signoff_6
                                fast corner; met
-placed cells                   76,041 (A) and 75,992 (B), above the        signoff_5
+placed cells                   76,041 (A) and 75,992 (B), above the        signoff_6
                                estimate of 32,000 at the smallest lane
                                count
 =============================  ==========================================  ==================
