@@ -119,6 +119,12 @@ $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl flow/corn
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/6_extract.log
 	@test -f $@
 
+# LAYOUT_SOURCE=change (the default, release 1.1) takes final.odb from the
+# change stage on release 1.0's layouts (section "Release 1.1" below);
+# LAYOUT_SOURCE=flow takes it from this section's stages, a layout of its own.
+LAYOUT_SOURCE ?= change
+
+ifeq ($(LAYOUT_SOURCE),flow)
 ifeq ($(ECO),1)
 eco: $(LAYOUT_DIR)/final.odb
 
@@ -153,6 +159,7 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.odb scr
 	DATABASE=$(LAYOUT_DIR)/final.odb DEF=$(LAYOUT_DIR)/final.def $(OPENROAD) scripts/write_def.tcl \
 	    2>&1 | tee $(LAYOUT_DIR)/final_def.log
 	@test -f $(LAYOUT_DIR)/final.def
+endif
 endif
 
 gds: $(LAYOUT_DIR)/final.gds
@@ -304,7 +311,9 @@ compare-pins:
 # =============================================================================
 # Own sign-off scripts
 # =============================================================================
-.PHONY: gds-layers utilization reset-xcheck own-checks
+.PHONY: gds-layers utilization reset-xcheck spare-check own-checks
+
+comma := ,
 
 # The checks read the views as they stand and never start a layout run, so a
 # missing view fails its check instead of rebuilding it
@@ -313,6 +322,8 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 GDS_LAYERS   = klayout -zz -r scripts/check_gds_layers.py -rd gds=$(LAYOUT_DIR)/final.gds
 UTILIZATION  = DATABASE=$(LAYOUT_DIR)/final.odb REVISION=$(REVISION) $(OPENROAD) scripts/utilization.tcl
 RESET_XCHECK = scripts/reset_xcheck.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/reset_xcheck
+SPARE_CHECK  = DATABASE=$(LAYOUT_DIR)/final.odb CLUSTERS=20 CELLS=17 LIMIT=320 \
+               $(OPENROAD) -python scripts/spare_sites.py
 
 gds-layers:
 	$(GDS_LAYERS)
@@ -323,6 +334,11 @@ utilization:
 reset-xcheck:
 	$(RESET_XCHECK)
 
+# The spare clusters of a changed layout: their count and cells, and every
+# logic cell within 320 um of a cluster's centre
+spare-check:
+	$(SPARE_CHECK)
+
 # The bank proof works in the revision's own folder, because make signoff
 # runs both revisions' checks at once and the proof empties its folder
 own-checks:
@@ -332,20 +348,28 @@ own-checks:
 	$(RESET_XCHECK) || failed="$$failed reset-xcheck"; \
 	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LAYOUT_DIR) $(FINAL_NETLIST) || failed="$$failed scan-sim"; \
 	BUILD=$(abspath $(LAYOUT_DIR)) bash formal/run.sh || failed="$$failed proof"; \
+	if [ "$(LAYOUT_SOURCE)" = change ]; then $(SPARE_CHECK) || failed="$$failed spare-check"; fi; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL (failed:$$failed)"; exit 1; fi; \
-	echo "own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof)"
+	echo "own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof$(if $(filter change,$(LAYOUT_SOURCE)),$(comma) spare-check))"
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-.PHONY: feed-points check-feed-points signoff-layout signoff-checks signoff
+.PHONY: feed-points check-feed-points signoff-layout signoff-checks signoff-start signoff
 
 # IR-drop feed points of one revision, committed under signoff/
 feed-points: $(LAYOUT_DIR)/3_pdn.odb
 	DATABASE=$< OUTPUT=signoff/$(TOP).feed_$(REVISION).toml REVISION=$(REVISION) \
 	    $(OPENROAD) scripts/gen_feed_points.tcl
 
-check-feed-points: $(LAYOUT_DIR)/3_pdn.odb
+# A changed layout keeps release 1.0's grid, so its final database serves
+ifeq ($(LAYOUT_SOURCE),change)
+FEED_DATABASE := $(LAYOUT_DIR)/final.odb
+else
+FEED_DATABASE := $(LAYOUT_DIR)/3_pdn.odb
+endif
+
+check-feed-points: $(FEED_DATABASE)
 	DATABASE=$< OUTPUT=$(LAYOUT_DIR)/feed_points.toml REVISION=$(REVISION) \
 	    $(OPENROAD) scripts/gen_feed_points.tcl
 	diff $(LAYOUT_DIR)/feed_points.toml signoff/$(TOP).feed_$(REVISION).toml
@@ -370,17 +394,30 @@ signoff-checks:
 	echo "signoff-checks $(REVISION): PASS"
 
 # The two layouts run side by side, each with THREADS threads and its own
-# log. Revision B stitches its scan chains in revision A's order, so its
-# placement waits for A's; its floorplan and global placement run beside
-# A's placement. B's sign-off compares its netlist with revision A's final
-# database, so the checks start once both are built.
-signoff:
+# log, and then their checks side by side and the pin comparison of the two
+# final layouts. A failure does not stop the later steps.
+#
+# Release 1.1 (LAYOUT_SOURCE=change) starts from the synthesized netlist of
+# the current RTL and release 1.0's files. With LAYOUT_SOURCE=flow, revision
+# B stitches its scan chains in revision A's order, so its placement waits
+# for A's, and its floorplan and global placement run beside A's placement.
+ifeq ($(LAYOUT_SOURCE),change)
+signoff-start:
+	$(MAKE) synth release-1.0-unpack
+else
+signoff-start:
 	@failed=""; \
 	$(MAKE) synth || failed="$$failed synth"; \
-	$(MAKE) $(BUILD)/a/4_place.odb REVISION=a >$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
-	$(MAKE) $(BUILD)/b/4_gpl.odb REVISION=b >$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	$(MAKE) $(BUILD)/a/4_place.odb REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) $(BUILD)/b/4_gpl.odb REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	wait $$revision_a || failed="$$failed place-a"; \
 	wait $$revision_b || failed="$$failed gpl-b"; \
+	if [ -n "$$failed" ]; then echo "signoff-start: FAIL ($$failed)"; exit 1; fi
+endif
+
+signoff:
+	@failed=""; \
+	$(MAKE) signoff-start || failed="$$failed start"; \
 	$(MAKE) signoff-layout REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
 	$(MAKE) signoff-layout REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	wait $$revision_a || failed="$$failed layout-a"; \
@@ -406,16 +443,40 @@ RELEASE_1_0        := release/1.0
 RELEASE_1_0_COMMIT := 62cdf54
 RELEASE_1_0_BUILD  := $(BUILD)/release_1_0
 
-release-1.0-unpack: $(RELEASE_1_0_BUILD)/a/final.odb $(RELEASE_1_0_BUILD)/b/final.odb
+# Each file is checked against SHA256SUMS before it takes its name
+release-1.0-unpack: $(foreach revision,a b,$(RELEASE_1_0_BUILD)/$(revision)/final.odb \
+                        $(RELEASE_1_0_BUILD)/$(revision)/final.v $(RELEASE_1_0_BUILD)/$(revision)/scan_order.txt) \
+                    $(RELEASE_1_0_BUILD)/synth/$(TOP).v
 
-$(RELEASE_1_0_BUILD)/%/final.odb: $(RELEASE_1_0)/ntn_sync_engine_%.odb.xz $(RELEASE_1_0)/SHA256SUMS
+# $(call release_file,command writing the file to stdout,name in SHA256SUMS)
+define release_file
 	mkdir -p $(@D)
-	xz -dc $< > $@.part
-	@expected=$$(awk '$$2 == "ntn_sync_engine_$*.odb" {print $$1}' $(RELEASE_1_0)/SHA256SUMS); \
+	$(1) > $@.part
+	@expected=$$(awk -v name=$(2) '$$2 == name {print $$1}' $(RELEASE_1_0)/SHA256SUMS); \
 	actual=$$(sha256sum < $@.part | cut -d' ' -f1); \
 	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	    echo "release-1.0-unpack: $* database does not match SHA256SUMS"; exit 1; fi
+	    echo "release-1.0-unpack: $(2) does not match SHA256SUMS"; exit 1; fi
 	mv $@.part $@
+endef
+
+$(RELEASE_1_0_BUILD)/%/final.odb: $(RELEASE_1_0)/ntn_sync_engine_%.odb.xz $(RELEASE_1_0)/SHA256SUMS
+	$(call release_file,xz -dc $<,ntn_sync_engine_$*.odb)
+
+$(RELEASE_1_0_BUILD)/%/final.v: $(RELEASE_1_0)/ntn_sync_engine_%.v.xz $(RELEASE_1_0)/SHA256SUMS
+	$(call release_file,xz -dc $<,ntn_sync_engine_$*.v)
+
+$(RELEASE_1_0_BUILD)/%/scan_order.txt: $(RELEASE_1_0)/ntn_sync_engine_%_scan_order.txt $(RELEASE_1_0)/SHA256SUMS
+	$(call release_file,cat $<,ntn_sync_engine_$*_scan_order.txt)
+
+$(RELEASE_1_0_BUILD)/synth/$(TOP).v: $(RELEASE_1_0)/ntn_sync_engine_synth.v.xz $(RELEASE_1_0)/SHA256SUMS
+	$(call release_file,xz -dc $<,ntn_sync_engine_synth.v)
+
+# The release's parasitics, extracted again from its database as its flow
+# did (the archive leaves them out)
+$(RELEASE_1_0_BUILD)/%/final.spef: $(RELEASE_1_0_BUILD)/%/final.odb flow/extract.tcl
+	STAGE_DIR=$(@D) REVISION=$* THREADS=$(CHANGE_THREADS) EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
+	@test -f $@
 
 # Writes the archive from a build of the release commit (RELEASED=its build
 # folder), with the synthesized netlist, each revision's final netlist and
@@ -429,10 +490,13 @@ release-1.0-archive:
 	    for mode in func shift; do \
 	        cp $(RELEASED)/$$revision/views/ntn_sync_engine_$$mode.sdc $(RELEASE_1_0)/ntn_sync_engine_$${revision}_$$mode.sdc; \
 	    done; \
+	    cp $(RELEASED)/$$revision/scan_order.txt $(RELEASE_1_0)/ntn_sync_engine_$${revision}_scan_order.txt; \
 	done
 	xz -T 4 -9 -c $(RELEASED)/synth/ntn_sync_engine.v > $(RELEASE_1_0)/ntn_sync_engine_synth.v.xz
-	(cd $(RELEASED) && sha256sum a/final.odb b/final.odb a/final.v b/final.v synth/ntn_sync_engine.v) \
+	(cd $(RELEASED) && sha256sum a/final.odb b/final.odb a/final.v b/final.v synth/ntn_sync_engine.v \
+	                             a/scan_order.txt b/scan_order.txt) \
 	    | sed -e 's# \([ab]\)/final\.\(odb\|v\)$$# ntn_sync_engine_\1.\2#' -e 's# synth/ntn_sync_engine\.v$$# ntn_sync_engine_synth.v#' \
+	          -e 's# \([ab]\)/scan_order\.txt$$# ntn_sync_engine_\1_scan_order.txt#' \
 	    > $(RELEASE_1_0)/SHA256SUMS
 	cat $(RELEASE_1_0)/SHA256SUMS
 
@@ -455,3 +519,73 @@ release-1.0-rebuild:
 	    if [ "$$expected" = "$$actual" ]; then echo "release-1.0-rebuild $$revision: same as the archive"; \
 	    else echo "release-1.0-rebuild $$revision: DIFFERS from the archive"; exit 1; fi; \
 	done
+
+# =============================================================================
+# Release 1.1: the change of release 1.0's layouts
+# =============================================================================
+# Release 1.1 changes the RTL after hand-off, so each revision's layout is
+# release 1.0's with a functional patch (flow/eco_change.tcl): the patch
+# comes from release 1.0's synthesized netlist and the current one, mapped
+# onto the netlist of the release database, and the stage applies it with
+# every release cell locked in place, adds the spare-cell clusters at the
+# sites of flow/spare_sites_$(REVISION).txt, and routes the changed nets
+# again. The stage runs at a pinned thread count, whatever THREADS says,
+# so that it repeats exactly. With LAYOUT_SOURCE=change the stage's result
+# is the revision's final layout.
+.PHONY: change change-check spare-sites
+
+CHANGE_THREADS := 6
+RELEASE_DIR    := $(RELEASE_1_0_BUILD)/$(REVISION)
+SPARE_SITES    := flow/spare_sites_$(REVISION).txt
+CHANGE_ENV      = STAGE_DIR=$(LAYOUT_DIR) REVISION=$(REVISION) THREADS=$(CHANGE_THREADS) \
+                  RELEASE_DIR=$(RELEASE_DIR) ECO_PATCH=$(LAYOUT_DIR)/eco_patch.txt SPARE_SITES=$(SPARE_SITES)
+PATCH_LIBS     := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+change: $(LAYOUT_DIR)/8_eco_sized.odb $(LAYOUT_DIR)/8_eco_sized_timing.rpt
+
+$(LAYOUT_DIR)/eco_patch.txt: $(NETLIST) $(RELEASE_1_0_BUILD)/synth/$(TOP).v $(RELEASE_DIR)/final.v \
+                             $(RELEASE_DIR)/scan_order.txt scripts/eco_patch.py
+	mkdir -p $(LAYOUT_DIR)
+	python3 scripts/eco_patch.py --old $(RELEASE_1_0_BUILD)/synth/$(TOP).v --new $(NETLIST) \
+	    --database $(RELEASE_DIR)/final.v --scan-order $(RELEASE_DIR)/scan_order.txt $(PATCH_LIBS) \
+	    --work $(LAYOUT_DIR)/eco_patch --output $@ 2>&1 | tee $(LAYOUT_DIR)/eco_patch.log
+
+$(LAYOUT_DIR)/8_eco_change.odb $(LAYOUT_DIR)/8_eco_change.def $(LAYOUT_DIR)/8_eco_change.spef \
+$(LAYOUT_DIR)/8_eco_change.v &: $(LAYOUT_DIR)/eco_patch.txt $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.spef \
+                                $(RELEASE_DIR)/scan_order.txt $(SPARE_SITES) flow/eco_change.tcl flow/spares.tcl \
+                                flow/common.tcl flow/corners.tcl flow/layer_rc.tcl
+	$(CHANGE_ENV) $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco_change.log
+	@test -f $(LAYOUT_DIR)/8_eco_change.spef
+
+# Sizing in place and the extracted timing each read the routed change in
+# a session of their own, so that the constraints see the new registers
+$(LAYOUT_DIR)/8_eco_sized.odb $(LAYOUT_DIR)/8_eco_sized.def $(LAYOUT_DIR)/8_eco_sized.spef \
+$(LAYOUT_DIR)/8_eco_sized.v &: $(LAYOUT_DIR)/8_eco_change.odb $(LAYOUT_DIR)/8_eco_change.spef
+	$(CHANGE_ENV) ECO_STEP=size $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco_sized.log
+	@test -f $(LAYOUT_DIR)/8_eco_sized.spef
+
+$(LAYOUT_DIR)/8_eco_sized_timing.rpt: $(LAYOUT_DIR)/8_eco_sized.spef
+	$(CHANGE_ENV) ECO_STEP=report $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco_change_report.log
+	@test -f $@
+
+ifeq ($(LAYOUT_SOURCE),change)
+eco: $(LAYOUT_DIR)/final.odb
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: \
+        $(LAYOUT_DIR)/8_eco_sized.odb $(LAYOUT_DIR)/8_eco_sized_timing.rpt
+	for kind in odb def spef; do cp $(LAYOUT_DIR)/8_eco_sized.$$kind $(LAYOUT_DIR)/final.$$kind; done
+endif
+
+# The changed database's netlist against the current RTL's synthesized
+# netlist, register by register, with the scan enable and test mode low
+change-check:
+	python3 scripts/eco_patch.py --old $(RELEASE_1_0_BUILD)/synth/$(TOP).v --new $(NETLIST) \
+	    --check $(LAYOUT_DIR)/final.v $(PATCH_LIBS) --work $(LAYOUT_DIR)/change_check
+
+# Spare-cluster sites of one revision, from release 1.0's database; the
+# result is committed
+spare-sites: $(RELEASE_DIR)/final.odb
+	DATABASE=$< CLUSTERS=20 OUTPUT=$(SPARE_SITES) SOURCE="release 1.0's database of revision $(REVISION)" \
+	    $(OPENROAD) -python scripts/spare_sites.py

@@ -265,8 +265,58 @@ same chains, register for register, and one set of test patterns serves
 both. Revision B's scan wires are longer than they would be in an order of
 its own; they carry data only while shifting, and the shift mode is timed.
 
-9 Known limits
-==============
+9 Release 1.1
+=============
+
+Release 1.1 changes one behaviour. The ramp rotator holds RAMP_RATE from
+the launch of a search to its last bank write, so a COMMIT during a search
+takes effect at the next capture ("ntn_sync_engine: Interface", section
+4.2). Release 1.0 let such a COMMIT change the rate in the middle of a
+search. Nothing else in the ports, registers or timing budgets changes.
+
+Each revision's release 1.1 layout is its release 1.0 layout with the
+change made as an ECO, so every release 1.0 cell keeps its place and
+orientation. The 32 registers that hold the two rates and their input
+logic are added beside their loads, two buffers of revision B are given a
+larger drive in place, and only the nets whose pins changed are routed
+again. The figures are given in the run record of the release. Revision B
+is still revision A's netlist up to sizes and buffers. Both revisions'
+final netlists are proved against the same RTL and against the same
+synthesized netlist in sign-off, and ``make compare-pins`` compares their
+pins.
+
+The new registers lie in scan chain 3, which grows from 1,203 to 1,235
+flip-flops. They are the registers ``ramp.held_rate0`` bits 0 to 15
+followed by ``ramp.held_rate1`` bits 0 to 15, at positions 662 to 693
+counted from ``scan_in[3]`` (position 1 is the first flip-flop after the
+port). The other chains and every other position keep release 1.0's
+order. The chain lengths are given in the table below.
+
+=====  =====  ===========  ===========
+Chain  Clock  Release 1.0  Release 1.1
+=====  =====  ===========  ===========
+0      clk    1,203        1,203
+1      clk    1,203        1,203
+2      clk    1,203        1,203
+3      clk    1,203        1,235
+4      clk    1,203        1,203
+5      clk    1,203        1,203
+6      clk    1,204        1,204
+7      hclk   688          688
+=====  =====  ===========  ===========
+
+Release 1.1 adds 20 clusters of 17 spare cells to each revision, 5,116.6
+um2 in all, for later fixes in metal only. Their mix, sites and distances
+are given in "ntn_sync_engine: Specification", section 9.5. The spare
+inputs are tied low and their outputs are open, and the spare registers
+hold no state (clock and reset tied low) and are not in a chain.
+
+Release 1.0 remains buildable. Its routed databases, netlists and
+constraints are kept in ``release/1.0``, and ``make release-1.0-rebuild``
+builds them from the release commit.
+
+10 Known limits
+===============
 
 Both revisions are signed off at release 1.0.1 (run signoff_6), whose
 layouts are release 1.0's, and the hand-off views of both come from that

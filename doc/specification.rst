@@ -646,6 +646,78 @@ arm's edge at 1,644.00 um. The floorplan run places the macros for both
 outlines and stops if a macro leaves the core of either outline or the
 centre of the upper arm is narrower than 200 um.
 
+9.5 Spare cells
+---------------
+
+Both revisions carry 20 clusters of spare cells from release 1.1 on, so
+that a later fix can be made in the metal layers alone. Each cluster holds
+the cells listed in the table below. The mix follows the fixes that this
+design's control logic is likely to need. Holding a value over a search, as
+the fix of the ramp rate did, takes a register and a load multiplexer. A
+changed start, stop or strobe condition takes two or three inputs of NAND,
+NOR, AND-OR-invert and OR-AND-invert logic with inverters, a compare or a
+polarity takes an XOR, and a net that a fix loads more heavily takes a
+buffer. The spare registers are the block's own scan flip-flop with
+asynchronous reset, so a fix can join them to the reset and to a scan chain
+by metal.
+
+================  =====  ===================  ===========
+Cell              Count  Inputs tied          Area (um2)
+================  =====  ===================  ===========
+sg13g2_sdfrbpq_1  2      D, SCD, SCE, CLK,    2 x 63.50
+                         RESET_B
+sg13g2_mux2_1     1      A0, A1, S            18.14
+sg13g2_nand2_1    2      A, B                 2 x 7.26
+sg13g2_nor2_1     2      A, B                 2 x 7.26
+sg13g2_inv_1      2      A                    2 x 5.44
+sg13g2_xor2_1     1      A, B                 14.52
+sg13g2_a21oi_1    1      A1, A2, B1           9.07
+sg13g2_o21ai_1    1      A1, A2, B1           9.07
+sg13g2_buf_2      1      A                    9.07
+sg13g2_tielo      4      none                 4 x 7.26
+cluster           17                          255.83
+================  =====  ===================  ===========
+
+Every input is tied low by the cluster's four tie cells, each of which
+drives at most eight pins, the library's fan-out limit. The spare cells are
+``dont_touch`` and their outputs are left open. The clusters take
+5,116.6 um2 in each revision.
+
+The sites are a k-centre cover of release 1.0's logic cells, written by
+``make spare-sites`` into ``flow/spare_sites_a.txt`` and
+``flow/spare_sites_b.txt``. The change stage places each cluster's cells in
+free sites next to its site with every release 1.0 cell locked. The sites
+are given in the table below. Every logic cell lies within 303 um
+(revision A) and 301 um (revision B) of a site, and the site files give the
+largest distance for the registers of each unit. On the final layouts
+``make spare-check`` requires every logic cell to lie within 320 um of a
+cluster's centre.
+
+=======  ====================  ====================
+Cluster  Revision A x, y (um)  Revision B x, y (um)
+=======  ====================  ====================
+0         1372.80,  1041.39     1420.80,  1079.19
+1          248.64,   285.39      177.60,   285.39
+2         2537.52,  1532.79     2245.68,  1532.79
+3          248.16,  1419.39      199.44,  1419.39
+4         1022.40,   224.91     1474.56,   228.69
+5         1813.44,  1460.97     1590.24,  1460.97
+6          699.36,   791.91      833.28,   243.81
+7         2108.16,   992.25     2209.44,  1056.51
+8         1031.28,  1479.87      924.24,  1472.31
+9         1430.88,   232.47      701.52,   844.83
+10         251.28,   856.17     1427.52,   636.93
+11         687.84,   349.65      236.64,   856.17
+12        2508.72,  1056.51     1866.96,  1532.79
+13         692.40,  1358.91     1016.40,  1079.19
+14        1051.44,   640.71     1780.56,   992.25
+15        1740.00,  1022.49     1150.80,   232.47
+16        2140.32,  1529.01     1017.60,   625.59
+17        1001.52,  1056.51     1254.00,  1460.97
+18        1428.96,  1468.53      514.56,   285.39
+19        1471.20,   636.93      582.96,  1419.39
+=======  ====================  ====================
+
 10 Power grid
 =============
 

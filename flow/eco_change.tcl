@@ -62,6 +62,86 @@ proc change_paths {title moved_cells} {
 }
 
 # =============================================================================
+# Routing of changed nets
+# =============================================================================
+# Nets whose pins change lose their wires before the route
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+# global_connect skips dont_touch cells, so the spare cells are released
+# for it, and every supply pin must then be on a net
+proc connect_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "eco_change: [llength $open] supply pins on no net, such as [lrange $open 0 4]"
+    }
+}
+
+# A detailed route on a routed block can stop on a pin without an access
+# point (DRT-1231) on a net that the change did not touch. Such a net loses
+# its wires too, and the route runs again.
+proc route_change {stage} {
+    set block [ord::get_db_block]
+    set attempts 0
+    while {[catch {route_with_antenna_rounds $stage} message]} {
+        incr attempts
+        if {![string match *DRT-1231* $message] || $attempts > 2} {
+            error $message
+        }
+        set nets {}
+        foreach {match name} [regexp -all -inline {(?:net|Net|for) (\S+?)[/ .]} $message] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL"} {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                            lappend nets [$iterm getNet]
+                        }
+                    }
+                }
+            } else {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} {
+            error "eco_change: DRT-1231 without a net or cell to reroute: $message"
+        }
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            touch $net
+        }
+        global_route -end_incremental
+        puts "eco_change: DRT-1231, [llength $nets] more nets routed again: [lmap net $nets {$net getName}]"
+    }
+}
+
+# =============================================================================
 # Extracted timing (ECO_STEP=report)
 # =============================================================================
 # The change's timing is read in a session of its own, because the span
@@ -69,12 +149,20 @@ proc change_paths {title moved_cells} {
 # override their extracted wires (in revision B's first trial, 50 ps more
 # clock latency behind a new clock buffer, and a hold miss that was none)
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "change"}]
-if {$step eq "report"} {
-    read_db $stage_dir/$output.odb
+# A routed database with its parasitics around the constraints, whose
+# reference register follows the clock arrivals
+proc load_routed {name} {
+    read_db $::stage_dir/$name.odb
     read_corners
     set ::clock_tree_built 1
+    read_corner_parasitics $::stage_dir/$name.spef
     load_func_timing
-    read_corner_parasitics $stage_dir/$output.spef
+    read_corner_parasitics $::stage_dir/$name.spef
+}
+
+if {$step eq "report"} {
+    set output 8_eco_sized
+    load_routed $output
     report_stage $output
 
     set moved_cells {}
@@ -104,13 +192,234 @@ if {$step eq "report"} {
 }
 
 # =============================================================================
+# Sizing in place (ECO_STEP=size)
+# =============================================================================
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, and OpenSTA can't replace
+# a reference pin within a session. A new register can become that
+# register, so the routed change is timed in a session of its own, and
+# while setup at the slow corner is below the release's or the margin,
+# cells on the worst path take the next drive of their kind where the
+# release's fill leaves room beside them. Each keeps its place, and only
+# its nets are routed again. The margin covers the 11.6 ps by which the
+# flow read setup above sign-off in run trace_1.
+set size_margin 0.02
+
+proc release_figure {name} {
+    set stream [open $::stage_dir/8_eco_change_summary.rpt]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line "^$name\\s+(\\S+)" $text -> value]} {
+        error "eco_change: no $name in 8_eco_change_summary.rpt"
+    }
+    return $value
+}
+
+# Free sites of each row, as fill covers them, {x1 x2} in database units
+proc fill_spans {} {
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    dict for {row list} $spans {
+        set merged {}
+        foreach span [lsort -integer -index 0 $list] {
+            lassign $span x1 x2
+            if {[llength $merged] > 0 && [lindex $merged end 1] == $x1} {
+                lset merged end 1 $x2
+            } else {
+                lappend merged $span
+            }
+        }
+        dict set spans $row $merged
+    }
+    return $spans
+}
+
+# The next drive of the cell's kind whose extra width lies on fill to the
+# east of the cell, or an empty string
+proc wider_master {inst} {
+    global free dont_use_cells
+    set master [$inst getMaster]
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> kind drive]} {
+        return ""
+    }
+    set box [$inst getBBox]
+    set db [ord::get_db]
+    foreach next {2 4 8 16} {
+        if {$next <= $drive} {
+            continue
+        }
+        set candidate [$db findMaster ${kind}_$next]
+        if {$candidate eq "NULL" || [$candidate getName] in $dont_use_cells} {
+            continue
+        }
+        set x2 [expr {[$box xMin] + [$candidate getWidth]}]
+        if {![dict exists $free [$box yMin]]} {
+            return ""
+        }
+        foreach span [dict get $free [$box yMin]] {
+            lassign $span low high
+            if {$low <= [$box xMax] && $x2 <= $high} {
+                return $candidate
+            }
+        }
+        return ""
+    }
+    return ""
+}
+
+proc path_slack {endpoint} {
+    set paths [find_timing_paths -path_delay max -corner slow -to $endpoint -group_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+set step_started [clock seconds]
+if {$step eq "size"} {
+    load_routed $output
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set target [expr {min($size_margin, [release_figure release_setup_wns])}]
+    set before [sta::worst_slack -max -corner slow]
+    puts "eco_change: setup [format %.4f $before] ns after the change, target [format %.4f $target] ns"
+    set resized {}
+    if {$before < $target} {
+        set free [fill_spans]
+        remove_fillers
+        set_routing_resources
+        global_route -start_incremental
+
+        # One cell a round, the one that gains most on the worst path
+        for {set round 0} {$round < 40 && [sta::worst_slack -max -corner slow] < $target} {incr round} {
+            # A path object lasts only until the next search, so its cells are
+            # taken first
+            set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+            set endpoint [get_property $path endpoint]
+            set names {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                    lappend names [get_full_name [get_cells -of_objects $pin]]
+                }
+            }
+            set start [path_slack $endpoint]
+            if {$start >= $target} {
+                error "eco_change: the worst path ends at [get_full_name $endpoint] with [format %.4f $start] ns, above the target"
+            }
+            set best {}
+            set best_gain 0.001
+            foreach name $names {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+                    continue
+                }
+                set master [wider_master $inst]
+                if {$master eq ""} {
+                    continue
+                }
+                set old [[$inst getMaster] getName]
+                replace_cell [$inst getName] [$master getName]
+                set gain [expr {[path_slack $endpoint] - $start}]
+                replace_cell [$inst getName] $old
+                if {$gain > $best_gain} {
+                    set best [list $inst $master]
+                    set best_gain $gain
+                }
+            }
+            if {$best eq {}} {
+                puts "eco_change: no wider cell helps [get_full_name $endpoint] at [format %.4f $start] ns"
+                break
+            }
+            lassign $best inst master
+            set box [$inst getBBox]
+            puts [format "eco_change: %-28s %-18s -> %-18s %+.4f ns on %s" [$inst getName] [[$inst getMaster] getName] \
+                      [$master getName] $best_gain [get_full_name $endpoint]]
+            replace_cell [$inst getName] [$master getName]
+            lappend resized [$inst getName]
+
+            # The widened cell takes its fill
+            set row [$box yMin]
+            set x2 [expr {[$box xMin] + [$master getWidth]}]
+            set spans {}
+            foreach span [dict get $free $row] {
+                lassign $span low high
+                if {$low <= [$box xMax] && $x2 <= $high} {
+                    if {$low < [$box xMax]} {
+                        lappend spans [list $low [$box xMin]]
+                    }
+                    if {$x2 < $high} {
+                        lappend spans [list $x2 $high]
+                    }
+                } else {
+                    lappend spans $span
+                }
+            }
+            dict set free $row $spans
+        }
+    }
+    set after [sta::worst_slack -max -corner slow]
+    puts "eco_change: [llength $resized] cells sized in place, setup [format %.4f $before] -> [format %.4f $after] ns"
+
+    if {[llength $resized] == 0} {
+        foreach kind {odb def spef v} {
+            file copy -force $stage_dir/$output.$kind $stage_dir/8_eco_sized.$kind
+            file mtime $stage_dir/8_eco_sized.$kind [clock seconds]
+        }
+    } else {
+        foreach name $resized {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                touch $net
+            }
+        }
+        global_route -end_incremental
+        check_placement -verbose
+        filler_placement $fill_cells
+        connect_supplies
+        route_change 8_eco_sized
+        write_db      $stage_dir/8_eco_sized.odb
+        write_def     $stage_dir/8_eco_sized.def
+        write_verilog $stage_dir/8_eco_sized.v
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $stage_dir/8_eco_sized.spef
+    }
+    set summary [open $stage_dir/8_eco_sized_summary.rpt w]
+    puts $summary "# Generated by flow/eco_change.tcl: sizing in place after $output"
+    puts $summary [format "%-22s %.4f" setup_target $target]
+    puts $summary [format "%-22s %.4f" setup_before $before]
+    puts $summary [format "%-22s %.4f" setup_after_sizing $after]
+    puts $summary [format "%-22s %d" cells_sized [llength $resized]]
+    puts $summary [format "%-22s %d" nets_rerouted [dict size $touched]]
+    foreach name $resized {
+        puts $summary [format "sized %-28s %s" $name [[[$block findInst $name] getMaster] getName]]
+    }
+    close $summary
+    puts "eco_change: sizing done in [format %.1f [expr {([clock seconds] - $step_started) / 60.0}]] min"
+    exit 0
+}
+
+# =============================================================================
 # Release database and its parasitics
 # =============================================================================
-# The SPEF is copied first, since the corner copies are written beside it
+# The SPEF is copied first, since the corner copies are written beside it.
+# The port budgets' reference register is picked by its clock arrival when
+# the constraints are read, so the parasitics come first, as in sign-off,
+# and again after the constraints for the output loads that they set (run
+# trace_1: read the other way round, the reference register was picked
+# without wires and revision B's result_ready input read 172 ps better
+# than in sign-off).
 read_db $release_dir/final.odb
 file copy -force $release_dir/final.spef $stage_dir/${output}_release.spef
 read_corners
 set ::clock_tree_built 1
+read_corner_parasitics $stage_dir/${output}_release.spef
 load_func_timing
 set_dont_use $dont_use_cells
 read_corner_parasitics $stage_dir/${output}_release.spef
@@ -231,13 +540,6 @@ remove_fillers
 set_routing_resources
 global_route -start_incremental
 
-# Nets whose pins change lose their wires later
-set touched {}
-proc touch {net} {
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set ::touched [$net getName] 1
-    }
-}
 
 foreach name $patch_nets {
     odb::dbNet_create $block $name
@@ -775,6 +1077,24 @@ foreach net [$block getNets] {
 }
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+# The clusters of flow/spares.tcl start at their sites and are legalized
+# with the change's cells, every release cell locked. They stay dont_touch.
+set spare_cells {}
+set spare_area  0.0
+if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
+    source [file dirname [info script]]/spares.tcl
+    set spare_sites [read_spare_sites $::env(SPARE_SITES)]
+    set spare_cells [add_spare_clusters $spare_sites]
+    foreach inst $spare_cells {
+        dict set new_cells [$inst getName] spare
+    }
+    set spare_area [instances_area $spare_cells]
+    puts "eco_change: [llength $spare_cells] spare cells, [format %.1f $spare_area] um2 in [llength $spare_sites] clusters"
+}
+
+# =============================================================================
 # Legalization
 # =============================================================================
 legalize_new final
@@ -813,46 +1133,9 @@ global_route -end_incremental -congestion_report_file $stage_dir/${output}_conge
 
 check_placement -verbose
 filler_placement $fill_cells
-global_connect
+connect_supplies
 
-# A detailed route on a routed block can stop on a pin without an access
-# point (DRT-1231) on a net that the change did not touch. Such a net loses
-# its wires too, and the route runs again.
-set attempts 0
-while {[catch {route_with_antenna_rounds $output} message]} {
-    incr attempts
-    if {![string match *DRT-1231* $message] || $attempts > 2} {
-        error $message
-    }
-    set nets {}
-    foreach {match name} [regexp -all -inline {(?:net|Net|for) (\S+?)[/ .]} $message] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set inst [$block findInst $name]
-            if {$inst ne "NULL"} {
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                        lappend nets [$iterm getNet]
-                    }
-                }
-            }
-        } else {
-            lappend nets $net
-        }
-    }
-    if {[llength $nets] == 0} {
-        error "eco_change: DRT-1231 without a net or cell to reroute: $message"
-    }
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        touch $net
-    }
-    global_route -end_incremental
-    puts "eco_change: DRT-1231, [llength $nets] more nets routed again: [lmap net $nets {$net getName}]"
-}
+route_change $output
 puts "eco_change: detailed route done ([elapsed])"
 
 write_db      $stage_dir/$output.odb
@@ -870,7 +1153,7 @@ set removed [llength $dead]
 set added 0
 set added_by_master {}
 foreach inst [$block getInsts] {
-    if {[dict exists $new_cells [$inst getName]]} {
+    if {[dict exists $new_cells [$inst getName]] && [dict get $new_cells [$inst getName]] ne "spare"} {
         incr added
         dict incr added_by_master [[$inst getMaster] getName]
     }
@@ -878,6 +1161,7 @@ foreach inst [$block getInsts] {
 set summary [open $stage_dir/${output}_summary.rpt w]
 puts $summary "# Generated by flow/eco_change.tcl: $patch_file on $release_dir/final.odb"
 puts $summary [format "%-22s %s" cells_added $added]
+puts $summary "# cells_added counts the change's cells; the spare cells follow on their own lines"
 puts $summary [format "%-22s %s" cells_removed $removed]
 puts $summary [format "%-22s %s" cells_resized [llength $resized]]
 puts $summary [format "%-22s %s" cells_moved [llength $moved]]
@@ -887,6 +1171,8 @@ puts $summary [format "%-22s %s" release_nets_rerouted $destroyed]
 dict for {master count} $added_by_master {
     puts $summary [format "added %-16s %d" $master $count]
 }
+puts $summary [format "%-22s %d" spare_cells [llength $spare_cells]]
+puts $summary [format "%-22s %.1f" spare_area_um2 $spare_area]
 puts $summary [format "%-22s %.4f" release_setup_wns $release_setup]
 puts $summary [format "%-22s %.4f" release_hold_wns $release_hold]
 puts $summary [format "%-22s %d" release_electrical $release_electrical]

@@ -120,3 +120,25 @@ worst of the design                        +17.5      +137.2  +29.1
   tried. Hold was compared only as each corner's worst value. Whether
   OpenSTA leaves out the reconvergence credit for a reference-pin launch on
   purpose was not established.
+
+5 In release 1.1
+================
+
+The change stage of release 1.1 (``flow/eco_change.tcl``) and the
+extraction report (``flow/extract.tcl``) read the parasitics before the
+constraints and again after them. On release 1.0's revision B database
+the change stage now reads +0.0291 ns where sign-off reads +0.0175 ns, the
+residual of two corners in one session described above.
+
+A new register can itself become the reference register, because the
+constraints pick the register nearest the mean arrival when they are read
+and OpenSTA can't replace a reference pin within a session. In revision B
+one of the 32 new registers did, 30 ps later than release 1.0's, and the
+``result_ready`` input read -0.0017 ns in the flow and +0.0047 ns in
+sign-off. The change stage therefore times the routed change in a session
+of its own and sizes cells on the worst paths in place up to a setup margin
+of 0.02 ns (run record of release 1.1).
+
+The ECO rounds of the full flow (``flow/eco.tcl``) and ``flow/route.tcl``
+keep release 1.0's order. Release 1.1 does not run them, and in them the
+change tightens the flow-only ``rst_n`` bypass paths described above.
