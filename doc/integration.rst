@@ -277,9 +277,10 @@ search. Nothing else in the ports, registers or timing budgets changes.
 Each revision's release 1.1 layout is its release 1.0 layout with the
 change made as an ECO, so every release 1.0 cell keeps its place and
 orientation. The 32 registers that hold the two rates and their input
-logic are added beside their loads, two buffers of revision B are given a
-larger drive in place, and only the nets whose pins changed are routed
-again. The figures are given in the run record of the release. Revision B
+logic, 123 cells in all, are added beside their loads, two buffers of
+revision B are given a larger drive in place, and only the nets whose pins
+changed are routed again (258 in A, 261 in B). No cell is removed or
+moved. Revision B
 is still revision A's netlist up to sizes and buffers. Both revisions'
 final netlists are proved against the same RTL and against the same
 synthesized netlist in sign-off, and ``make compare-pins`` compares their
@@ -306,10 +307,42 @@ Chain  Clock  Release 1.0  Release 1.1
 =====  =====  ===========  ===========
 
 Release 1.1 adds 20 clusters of 17 spare cells to each revision, 5,116.6
-um2 in all, for later fixes in metal only. Their mix, sites and distances
-are given in "ntn_sync_engine: Specification", section 9.5. The spare
-inputs are tied low and their outputs are open, and the spare registers
-hold no state (clock and reset tied low) and are not in a chain.
+um2 in all, for later fixes in metal only. Each cluster holds two
+``sg13g2_sdfrbpq_1``, one ``mux2_1``, two ``nand2_1``, two ``nor2_1``, two
+``inv_1``, one ``xor2_1``, one ``a21oi_1``, one ``o21ai_1``, one ``buf_2``
+and four ``tielo``, 255.83 um2. The reasons for the mix and the sites are
+given in "ntn_sync_engine: Specification", section 9.5. The spare inputs
+are tied low and their outputs are open, and the spare registers hold no
+state (clock and reset tied low) and are not in a chain. The spare cells
+are named ``spare_<cluster>_<cell>_<index>``. The centres of the placed
+clusters are given in the table below. Every cell of a cluster lies within
+81 um of its centre, and every logic cell lies within 301 um (A) and
+303 um (B) of a centre.
+
+=======  ====================  ====================
+Cluster  Revision A x, y (um)  Revision B x, y (um)
+=======  ====================  ====================
+0         1423.9,  1047.8       1466.0,  1084.1
+1          296.1,   290.1        221.0,   288.1
+2         2585.6,  1535.5       2294.9,  1535.9
+3          293.4,  1424.1        245.4,  1424.7
+4         1065.0,   226.0       1523.4,   233.4
+5         1863.0,  1462.1       1637.8,  1466.5
+6          747.5,   798.6        879.2,   247.4
+7         2155.5,  1003.1       2261.4,  1062.7
+8         1078.5,  1483.7        971.9,  1470.3
+9         1481.0,   236.7        748.6,   849.1
+10         299.8,   862.4       1483.5,   630.7
+11         739.2,   345.2        281.5,   859.9
+12        2556.1,  1062.5       1914.3,  1539.5
+13         742.5,  1367.8       1062.2,  1082.3
+14        1097.4,   640.7       1833.3,  1005.6
+15        1790.6,  1025.6       1199.0,   232.5
+16        2188.8,  1532.6       1064.8,   626.9
+17        1046.4,  1058.7       1304.1,  1464.3
+18        1478.6,  1472.5        560.5,   287.4
+19        1519.1,   634.5        629.7,  1425.8
+=======  ====================  ====================
 
 Release 1.0 remains buildable. Its routed databases, netlists and
 constraints are kept in ``release/1.0``, and ``make release-1.0-rebuild``

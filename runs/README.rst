@@ -54,9 +54,11 @@ signoff_6   62cdf54   sign-off B  +0.017      0.000   +0.050  0         0    1,2
 views_2 B   62cdf54   views       \-          \-      \-      \-        \-   \-                views_2.rst
 trace_1 B   (work)    timing      +0.018      0.000   +0.050  \-        \-   \-                trace_1.rst
 mutants_4   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_4.rst
-eco_chg_1 B (work)    ECO         +0.137      0.000   +0.050  \-        0    \-                eco_change_1.rst
-eco_chg_1 A (work)    ECO         +0.052      0.000   +0.049  \-        0    \-                eco_change_1.rst
+eco_chg1 B  (work)    ECO         +0.137      0.000   +0.050  \-        0    \-                eco_change_1.rst
+eco_chg1 A  (work)    ECO         +0.052      0.000   +0.049  \-        0    \-                eco_change_1.rst
 spares_1    (work)    placement   \-          \-      \-      \-        \-   5,116.6 spares    spares_1.rst
+eco_chg2 A  336d743   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         eco_change_2.rst
+eco_chg2 B  336d743   sign-off    +0.027      0.000   +0.050  0         0    1,224,965         eco_change_2.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
