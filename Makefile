@@ -589,3 +589,32 @@ change-check:
 spare-sites: $(RELEASE_DIR)/final.odb
 	DATABASE=$< CLUSTERS=20 OUTPUT=$(SPARE_SITES) SOURCE="release 1.0's database of revision $(REVISION)" \
 	    $(OPENROAD) -python scripts/spare_sites.py
+
+# =============================================================================
+# Metal-only change through the spare cells
+# =============================================================================
+# A fix after release reconnects spare cells and routes the changed nets
+# again, with every cell and the fill in place. METAL_ECO_BASE is the routed
+# database and METAL_ECO_CHANGE the change file. The stage runs at a pinned
+# thread count, so that it repeats exactly.
+.PHONY: eco-metal
+
+METAL_ECO_THREADS := 2
+METAL_ECO_BASE    ?= $(LAYOUT_DIR)/final.odb
+METAL_ECO_CHANGE  ?= tests/eco_metal/trial_change.txt
+METAL_ECO_DIR     := $(LAYOUT_DIR)/eco_metal
+METAL_ECO_ENV      = STAGE_DIR=$(METAL_ECO_DIR) REVISION=$(REVISION) THREADS=$(METAL_ECO_THREADS) \
+                     METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_CHANGE=$(METAL_ECO_CHANGE)
+
+eco-metal: $(METAL_ECO_DIR)/9_eco_metal.gds
+
+$(METAL_ECO_DIR)/9_eco_metal.odb $(METAL_ECO_DIR)/9_eco_metal.def $(METAL_ECO_DIR)/9_eco_metal.v \
+$(METAL_ECO_DIR)/9_eco_metal.spef &: $(METAL_ECO_BASE) $(METAL_ECO_CHANGE) flow/eco_metal.tcl flow/common.tcl
+	mkdir -p $(METAL_ECO_DIR)
+	$(METAL_ECO_ENV) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(METAL_ECO_DIR)/9_eco_metal.log
+	@test -f $(METAL_ECO_DIR)/9_eco_metal.spef
+
+$(METAL_ECO_DIR)/9_eco_metal.gds: $(METAL_ECO_DIR)/9_eco_metal.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_DIR)/9_eco_metal.def -rd gds_file=$@ -rd top=$(TOP) \
+	    2>&1 | tee $(METAL_ECO_DIR)/9_eco_metal_gds.log
+	@test -f $@

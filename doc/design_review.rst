@@ -299,6 +299,8 @@ testbench. Both rows are given in the table below.
        them to the last bank write. RAMP_RATE is the only word of the set
        that a search reads (Interface 4.2 lists every word with its reader),
        and a COMMIT during a search takes effect at the next capture.
+       Release 1.1 carries the fix into both released layouts as an ECO
+       (run record ``eco_change_2``).
      - testbench run ``test=ramp_commit`` (inside ``test=commit_sweep``):
        COMMIT of new rates in the first pass, the middle pass, the last pass
        and the final drain of capture 5's search, peak records against the

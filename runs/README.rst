@@ -59,6 +59,7 @@ eco_chg1 A  (work)    ECO         +0.052      0.000   +0.049  \-        0    \- 
 spares_1    (work)    placement   \-          \-      \-      \-        \-   5,116.6 spares    spares_1.rst
 eco_chg2 A  336d743   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         eco_change_2.rst
 eco_chg2 B  336d743   sign-off    +0.027      0.000   +0.050  0         0    1,224,965         eco_change_2.rst
+eco_metal1  (work)    metal ECO   +0.020      0.000   +0.050  \-        0    \-                eco_metal_1.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -86,3 +87,7 @@ path.
 The figures of channels_1 are the flow's at the clock tree stage, and
 sign-off's on each revision's final database (A after its fourth ECO
 round, B after its third, both sizing only).
+
+The figures of eco_chg2 are sign-off's on the change stage's databases of
+release 1.1. Those of eco_metal1 are the flow's, read from the trial's
+extracted parasitics on revision B.
