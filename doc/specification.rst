@@ -882,6 +882,7 @@ global route, fitted layer RC        setup 0     -0.79 ns to extraction, run ``r
 ECO rounds 1 and 2, new nets         setup 0.15  0.115 ns, run ``channels_1`` round 2 of A
 ECO rounds 1 and 2, new nets         hold 0.05   0.02 ns, run ``eco_3``
 ECO rounds 3 and 4, sizing           setup 0.03  none on resized cells, run ``eco_4``
+change stage, sizing in place        setup 0.02  0.0116 ns above sign-off, run ``trace_1``
 ===================================  ==========  =============================================
 
 The global route times wires with layer values fitted to the extraction of
