@@ -179,8 +179,11 @@ log and routed it again. The Tcl error of the router carries only the code
 * After the trial the stage was changed in three small ways: the dont_touch
   flag of a pin's old net is lifted as well as that of its new one, and an
   input left on no net or a new net connected to nothing stops the stage
-  (each seen to fail once). These edits were run on the 1.1 database with
-  the stubbed router only.
+  (each seen to fail once). ``make eco-metal REVISION=b`` then ran the
+  changed stage once more on revision B's 1.1 database in the working
+  build, in 51.2 minutes beside other runs. Its summary equalled the
+  trial's but for the run time, and the frozen check with the same keep
+  list passed 14 of 14 again. Only the frozen check was run on it.
 * A change on a net whose pins lie far from a cluster gets long wires,
   which the stage does not time. A fix must be timed from the stage's
   extracted parasitics before it is taken.
