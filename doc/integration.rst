@@ -351,20 +351,19 @@ builds them from the release commit.
 10 Known limits
 ===============
 
-Both revisions are signed off at release 1.0.1 (run signoff_6), whose
-layouts are release 1.0's, and the hand-off views of both come from that
-run's build. Release 1.0's timing models held the same arcs in another
-order. The items below are known limits that an integrator may meet.
+Both revisions are signed off at release 1.1 (run signoff_7), and the
+hand-off views of both come from that run's build. The items below are
+known limits that an integrator may meet.
 
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup margin of revision B     +0.0175 ns on the ``result_ready`` input    signoff_6
+setup margin of revision B     +0.0268 ns on the ``result_ready`` input    signoff_7
                                at sign-off; met, the thinnest of the
                                block
-hold margin                    +0.0458 ns (A) and +0.0496 ns (B) at the    signoff_6
+hold margin                    +0.0459 ns (A) and +0.0496 ns (B) at the    signoff_7
                                fast corner; met
-placed cells                   76,041 (A) and 75,992 (B), above the        signoff_6
-                               estimate of 32,000 at the smallest lane
-                               count
+placed cells                   76,504 (A) and 76,455 (B) with the spare    signoff_7
+                               cells, above the estimate of 32,000 at
+                               the smallest lane count
 =============================  ==========================================  ==================

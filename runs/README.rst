@@ -60,6 +60,8 @@ spares_1    (work)    placement   \-          \-      \-      \-        \-   5,1
 eco_chg2 A  336d743   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         eco_change_2.rst
 eco_chg2 B  336d743   sign-off    +0.027      0.000   +0.050  0         0    1,224,965         eco_change_2.rst
 eco_metal1  (work)    metal ECO   +0.020      0.000   +0.050  \-        0    \-                eco_metal_1.rst
+signoff_7   21ef740   sign-off A  +0.052      0.000   +0.046  0         0    1,222,697         signoff_7.rst
+signoff_7   21ef740   sign-off B  +0.027      0.000   +0.050  0         0    1,224,965         signoff_7.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
