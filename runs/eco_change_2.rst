@@ -19,7 +19,9 @@ Two tries came first. In the first, the spare cells' supply pins were on
 no net, because ``global_connect`` skips ``dont_touch`` cells, and
 sign-off's ``grid`` check failed on 680 pins (``ir`` then could not count
 their current). The stage now releases them around ``global_connect`` and
-stops if a supply pin is left open. The first try also showed the port
+stops if a supply pin is left open; that check, run alone on the first
+try's database with ``global_connect`` made a no-op, stopped on the same
+680 pins. The first try also showed the port
 budget reference moving, as below. Both revisions were built again from
 scratch for this run.
 
