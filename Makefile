@@ -31,6 +31,16 @@ STAGE_ENV = STAGE_DIR=$(LAYOUT_DIR) REVISION=$(REVISION) THREADS=$(THREADS) \
             SYNTH_NETLIST=$(NETLIST) TIMING_DRIVEN=$(TIMING_DRIVEN) CELL_AREA_UM2=$(CELL_AREA_UM2)
 OPENROAD  = openroad -no_init -no_splash -exit
 
+# Changes after hand-off, in the order that they apply to the frozen
+# design's layouts (section "Changes after hand-off"). The views, the own
+# checks and sign-off take the final layout of CHANGE, the latest one unless
+# given; CHANGE=none takes the frozen design's.
+CHANGES     := held_rates ready_reset
+CHANGE      ?= $(lastword $(CHANGES))
+ECO_BUILD   := $(BUILD)/eco
+final_dir    = $(if $(filter none,$(CHANGE)),$(BUILD)/$(1),$(ECO_BUILD)/$(CHANGE)/$(1))
+FINAL_DIR   := $(call final_dir,$(REVISION))
+
 .PHONY: synth floorplan place timing flow-ci check-floorplan layout-picture layout-pictures clean-layout
 
 # =============================================================================
@@ -119,12 +129,6 @@ $(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb flow/extract.tcl flow/corn
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/6_extract.log
 	@test -f $@
 
-# LAYOUT_SOURCE=change (the default, release 1.1) takes final.odb from the
-# change stage on release 1.0's layouts (section "Release 1.1" below);
-# LAYOUT_SOURCE=flow takes it from this section's stages, a layout of its own.
-LAYOUT_SOURCE ?= change
-
-ifeq ($(LAYOUT_SOURCE),flow)
 ifeq ($(ECO),1)
 eco: $(LAYOUT_DIR)/final.odb
 
@@ -148,6 +152,7 @@ $(LAYOUT_DIR)/7_eco_3.odb $(LAYOUT_DIR)/7_eco_3.spef &: $(LAYOUT_DIR)/7_eco_2.od
 	$(STAGE_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_3.log
 	@test -f $(LAYOUT_DIR)/7_eco_3.spef
 
+# The last round also writes final.spef, the parasitics of final.odb
 $(LAYOUT_DIR)/7_eco_4.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/7_eco_3.odb $(LAYOUT_DIR)/7_eco_3.spef
 	$(STAGE_ENV) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco_4.log
 	@test -f $(LAYOUT_DIR)/7_eco_4.odb
@@ -160,13 +165,13 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/6_route.odb scr
 	    2>&1 | tee $(LAYOUT_DIR)/final_def.log
 	@test -f $(LAYOUT_DIR)/final.def
 endif
-endif
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
-	    2>&1 | tee $(LAYOUT_DIR)/final_gds.log
+# The GDS of any final layout, from its DEF
+%/final.gds: %/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$*/final.def -rd gds_file=$@ -rd top=$(TOP) \
+	    2>&1 | tee $*/final_gds.log
 	@test -f $@
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -179,48 +184,171 @@ layer-rc: $(LAYOUT_DIR)/6_route.spef
 	    SOURCE="the routing stage of revision $(REVISION)" $(OPENROAD) -python scripts/fit_layer_rc.py
 
 # =============================================================================
+# Changes after hand-off
+# =============================================================================
+# The frozen design is release 1.0: the RTL, bench and model of the tree and
+# the stages above. Each change is a folder under eco/ with its reason, its
+# patch of the RTL, bench, model and cases, and its stage (stage.mk), and
+# applies to the final layouts of the change before it. Change C builds in
+# $(BUILD)/eco/C: src/ is a copy of the tree with the patches up to C applied
+# in order, design.json the copy's design file for sign-off, synth/ its
+# synthesized netlist, and a/ and b/ its layouts.
+.PHONY: eco-sources eco-synth changes
+
+TREE_SOURCES   := design.json $(shell find rtl tb model tests -type f -not -path '*__pycache__*' 2>/dev/null)
+CHANGE_THREADS := 6
+
+# Changes up to and including $(1), in order
+changes_upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) \
+                   $(call changes_upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
+
+# $(call change_sources,CHANGE): the copy with the patches up to CHANGE, its
+# design file and its synthesized netlist
+define change_sources
+$(ECO_BUILD)/$(1)/design.json: $(TREE_SOURCES) scripts/eco_source.py \
+                               $(foreach earlier,$(call changes_upto,$(1),$(CHANGES)),eco/$(earlier)/change.patch)
+	rm -rf $(ECO_BUILD)/$(1)/src
+	mkdir -p $(ECO_BUILD)/$(1)/src
+	cp -r rtl tb model tests design.json $(ECO_BUILD)/$(1)/src/
+	for patch in $(foreach earlier,$(call changes_upto,$(1),$(CHANGES)),eco/$(earlier)/change.patch); do \
+	    patch -p1 --batch --no-backup-if-mismatch -s -d $(ECO_BUILD)/$(1)/src < $$$$patch || exit 1; \
+	done
+	python3 scripts/eco_source.py $(ECO_BUILD)/$(1)/src $$@
+
+$(ECO_BUILD)/$(1)/synth/$(TOP).v: $(ECO_BUILD)/$(1)/design.json flow/synth.tcl
+	mkdir -p $(ECO_BUILD)/$(1)/synth
+	TOP=$(TOP) SYNTH_DIR=$(ECO_BUILD)/$(1)/synth CLOCK_PERIOD_PS=8140 \
+	    RTL_FILES="$$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$<)" \
+	    yosys -q -c flow/synth.tcl -l $(ECO_BUILD)/$(1)/synth/synth.log
+endef
+
+$(foreach change,$(CHANGES),$(eval $(call change_sources,$(change))))
+
+eco-sources: $(foreach change,$(CHANGES),$(ECO_BUILD)/$(change)/design.json)
+
+eco-synth: $(foreach change,$(CHANGES),$(ECO_BUILD)/$(change)/synth/$(TOP).v)
+
+# Every change's final layout of one revision
+changes: $(foreach change,$(CHANGES),$(ECO_BUILD)/$(change)/$(REVISION)/final.odb)
+
+.PHONY: print-latest-change
+print-latest-change:
+	@echo $(lastword $(CHANGES))
+
+# Libraries of the patch's logic cells and macros, for scripts/eco_patch.py
+PATCH_LIBS := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+              --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(call metal_change,FOLDER,BASE_DATABASE,CHANGE_FILE): the metal-only stage
+# (flow/eco_metal.tcl), which reconnects spare cells and routes the changed
+# nets again with every cell and the fill in place. It runs at a pinned
+# thread count, whatever THREADS says, so that it repeats exactly.
+METAL_ECO_THREADS := 4
+
+define metal_change
+$(1)/9_eco_metal.odb $(1)/9_eco_metal.def $(1)/9_eco_metal.v $(1)/9_eco_metal.spef &: \
+        $(2) $(3) flow/eco_metal.tcl flow/eco_route.tcl flow/common.tcl
+	mkdir -p $(1)
+	STAGE_DIR=$(1) REVISION=$(REVISION) THREADS=$(METAL_ECO_THREADS) METAL_ECO_BASE=$(2) METAL_ECO_CHANGE=$(3) \
+	    $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(1)/9_eco_metal.log
+	@test -f $(1)/9_eco_metal.spef
+endef
+
+include $(foreach change,$(CHANGES),eco/$(change)/stage.mk)
+
+# A trial of the metal-only stage on a copy of a layout, by default revision
+# B's release 1.1 layout with the change of run eco_metal_1
+.PHONY: eco-metal
+
+METAL_ECO_BASE   ?= $(ECO_BUILD)/held_rates/$(REVISION)/final.odb
+METAL_ECO_CHANGE ?= tests/eco_metal/trial_change.txt
+METAL_ECO_DIR    := $(BUILD)/eco_metal_trial/$(REVISION)
+
+$(eval $(call metal_change,$(METAL_ECO_DIR),$(METAL_ECO_BASE),$(METAL_ECO_CHANGE)))
+
+eco-metal: $(METAL_ECO_DIR)/9_eco_metal.gds
+
+$(METAL_ECO_DIR)/9_eco_metal.gds: $(METAL_ECO_DIR)/9_eco_metal.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_DIR)/9_eco_metal.def -rd gds_file=$@ -rd top=$(TOP) \
+	    2>&1 | tee $(METAL_ECO_DIR)/9_eco_metal_gds.log
+	@test -f $@
+
+# =============================================================================
+# Released layouts
+# =============================================================================
+# eco/released_layouts.txt lists the SHA-256 of every release's final
+# databases, with their place in the build folder. The check fails on a
+# database that differs or is missing, and on a line that it cannot read.
+.PHONY: release-check
+
+RELEASED_LAYOUTS ?= eco/released_layouts.txt
+
+release-check:
+	@failed=0; checked=0; \
+	while read -r release revision sum path extra; do \
+	    case "$$release" in ""|\#*) continue ;; esac; \
+	    if [ -z "$$path" ] || [ -n "$$extra" ] || [ $${#sum} -ne 64 ]; then \
+	        echo "release-check: cannot read the line of release $$release $$revision"; failed=1; continue; fi; \
+	    checked=$$((checked + 1)); \
+	    if [ ! -f $(BUILD)/$$path ]; then \
+	        echo "release-check: $$release $$revision: $(BUILD)/$$path is missing"; failed=1; continue; fi; \
+	    actual=$$(sha256sum < $(BUILD)/$$path | cut -d' ' -f1); \
+	    if [ "$$actual" = "$$sum" ]; then echo "release-check: $$release $$revision: $(BUILD)/$$path is the released layout"; \
+	    else echo "release-check: $$release $$revision: $(BUILD)/$$path DIFFERS (sha256 $$actual)"; failed=1; fi; \
+	done < $(RELEASED_LAYOUTS); \
+	if [ $$failed -ne 0 ] || [ $$checked -eq 0 ]; then echo "release-check: FAIL"; exit 1; fi; \
+	echo "release-check: PASS ($$checked databases)"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
+# Written from the final layout of CHANGE in FINAL_DIR, each corner in a
+# session of its own with only that corner's libraries
 .PHONY: views views-commit views-repeat check-views
 
-VIEWS_DIR    := $(LAYOUT_DIR)/views
-VIEWS_LOGS   ?= $(LAYOUT_DIR)
+VIEWS_DIR    := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
 PYTHON_EXE   ?= python3
+VIEW_ENV      = STAGE_DIR=$* REVISION=$(notdir $*) THREADS=$(THREADS) SYNTH_NETLIST=$(NETLIST) \
+                TIMING_DRIVEN=$(TIMING_DRIVEN) CELL_AREA_UM2=$(CELL_AREA_UM2)
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_supply.v $(LAYOUT_DIR)/final.v \
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_supply.v $(FINAL_DIR)/final.v \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(VIEWS_DIR)/constraints/$(mode).sdc)
 	@ls -lR $(VIEWS_DIR)
 
-$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
-	mkdir -p $(VIEWS_DIR)
+%/views/$(TOP).gds: %/final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supply.v &: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	mkdir -p $(VIEWS_LOGS)
-	$(STAGE_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_abstract.log
-	@test -f $(VIEWS_DIR)/$(TOP).v
+%/views/$(TOP).lef %/views/$(TOP).v %/views/$(TOP)_supply.v: %/final.odb flow/views.tcl
+	$(VIEW_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $*/views_abstract.log
+	@test -f $*/views/$(TOP).v
 
-$(LAYOUT_DIR)/final.v: $(VIEWS_DIR)/$(TOP).v
+%/final.v: %/views/$(TOP).v
 	cp $< $@
 
-# One session for each corner, with only that corner's libraries
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/common.tcl flow/corners.tcl \
-                                                     constraints/func.sdc
-	mkdir -p $(VIEWS_LOGS)
-	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
-	@test -f $(VIEWS_DIR)/$(TOP)_$*.lib
+define corner_views
+%/views/$(TOP)_$(1).lib %/views/$(TOP)_$(1).spef: %/final.odb flow/views.tcl flow/common.tcl flow/corners.tcl \
+                                                constraints/func.sdc
+	$$(VIEW_ENV) VIEW=$(1) $$(OPENROAD) flow/views.tcl 2>&1 | tee $$*/views_$(1).log
+	@test -f $$*/views/$(TOP)_$(1).lib
+endef
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/common.tcl constraints/%.sdc
-	mkdir -p $(VIEWS_LOGS)
-	$(STAGE_ENV) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
-	@test -f $@
+define mode_views
+%/views/$(TOP)_$(1).sdc: %/final.odb flow/views.tcl flow/common.tcl constraints/$(1).sdc
+	$$(VIEW_ENV) VIEW=$(1) $$(OPENROAD) flow/views.tcl 2>&1 | tee $$*/views_$(1).log
+	@test -f $$@
 
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)/constraints
-	cp $< $@
+%/views/constraints/$(1).sdc: constraints/$(1).sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(mode))))
 
 # Abstract and timing models kept in the repository, so that sign-off can
 # compare them with a fresh build
@@ -229,11 +357,11 @@ views-commit: $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_D
 	cp $^ views/$(REVISION)/
 	@ls -l views/$(REVISION)
 
-# Writes the timing models of the routed database three times (two sessions
+# Writes the timing models of the final database three times (two sessions
 # side by side in opposite corner order, one with a larger environment) and
 # compares them byte for byte
 views-repeat:
-	THREADS=2 scripts/views_repeat.sh $(LAYOUT_DIR)/final.odb $(REVISION) $(LAYOUT_DIR)/views_repeat
+	THREADS=2 scripts/views_repeat.sh $(FINAL_DIR)/final.odb $(REVISION) $(FINAL_DIR)/views_repeat
 
 # Reads the views as they stand, so a missing view fails instead of being built
 check-views:
@@ -254,12 +382,12 @@ layout-picture: $(LAYOUT_DIR)/4_place.odb
 # Pictures of the final layout for the README: cells without fill, and the
 # signal wires by layer
 .PHONY: layout-pictures
-layout-pictures: $(LAYOUT_DIR)/final.odb
-	DATABASE=$< DEF=$(LAYOUT_DIR)/final_nofill.def NO_FILL=1 $(OPENROAD) scripts/write_def.tcl
+layout-pictures: $(FINAL_DIR)/final.odb
+	DATABASE=$< DEF=$(FINAL_DIR)/final_nofill.def NO_FILL=1 $(OPENROAD) scripts/write_def.tcl
 	for mode in cells wires; do \
-	    klayout -zz -r scripts/layout_picture.py -rd layout_def=$(LAYOUT_DIR)/final_nofill.def \
+	    klayout -zz -r scripts/layout_picture.py -rd layout_def=$(FINAL_DIR)/final_nofill.def \
 	        -rd image=doc/layout_$(REVISION)_$$mode.png -rd mode=$$mode \
-	        > $(LAYOUT_DIR)/layout_picture_$$mode.log 2>&1 || exit 1; \
+	        > $(FINAL_DIR)/layout_picture_$$mode.log 2>&1 || exit 1; \
 	done
 	@ls -l doc/layout_$(REVISION)_*.png
 
@@ -302,8 +430,8 @@ ci:
 # =============================================================================
 .PHONY: compare-pins
 
-REFERENCE ?= $(BUILD)/a/final.odb
-REVISED   ?= $(BUILD)/b/final.odb
+REFERENCE ?= $(call final_dir,a)/final.odb
+REVISED   ?= $(call final_dir,b)/final.odb
 
 compare-pins:
 	REFERENCE=$(REFERENCE) REVISED=$(REVISED) $(OPENROAD) scripts/compare_pins.tcl
@@ -315,14 +443,15 @@ compare-pins:
 
 comma := ,
 
-# The checks read the views as they stand and never start a layout run, so a
-# missing view fails its check instead of rebuilding it
-FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+# The checks read the final layout and views of CHANGE as they stand and
+# never start a layout run, so a missing view fails its check instead of
+# rebuilding it
+FINAL_NETLIST ?= $(FINAL_DIR)/final.v
 
-GDS_LAYERS   = klayout -zz -r scripts/check_gds_layers.py -rd gds=$(LAYOUT_DIR)/final.gds
-UTILIZATION  = DATABASE=$(LAYOUT_DIR)/final.odb REVISION=$(REVISION) $(OPENROAD) scripts/utilization.tcl
-RESET_XCHECK = scripts/reset_xcheck.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/reset_xcheck
-SPARE_CHECK  = DATABASE=$(LAYOUT_DIR)/final.odb CLUSTERS=20 CELLS=17 LIMIT=320 \
+GDS_LAYERS   = klayout -zz -r scripts/check_gds_layers.py -rd gds=$(FINAL_DIR)/final.gds
+UTILIZATION  = DATABASE=$(FINAL_DIR)/final.odb REVISION=$(REVISION) $(OPENROAD) scripts/utilization.tcl
+RESET_XCHECK = scripts/reset_xcheck.sh $(FINAL_NETLIST) $(FINAL_DIR)/reset_xcheck
+SPARE_CHECK  = DATABASE=$(FINAL_DIR)/final.odb CLUSTERS=20 CELLS=17 LIMIT=320 \
                $(OPENROAD) -python scripts/spare_sites.py
 
 gds-layers:
@@ -340,46 +469,75 @@ spare-check:
 	$(SPARE_CHECK)
 
 # The bank proof works in the revision's own folder, because make signoff
-# runs both revisions' checks at once and the proof empties its folder
+# runs both revisions' checks at once and the proof empties its folder. It
+# reads the tree's bank RTL, which no change touches.
 own-checks:
 	@failed=""; \
 	$(GDS_LAYERS) || failed="$$failed gds-layers"; \
 	$(UTILIZATION) || failed="$$failed utilization"; \
 	$(RESET_XCHECK) || failed="$$failed reset-xcheck"; \
-	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LAYOUT_DIR) $(FINAL_NETLIST) || failed="$$failed scan-sim"; \
-	BUILD=$(abspath $(LAYOUT_DIR)) bash formal/run.sh || failed="$$failed proof"; \
-	if [ "$(LAYOUT_SOURCE)" = change ]; then $(SPARE_CHECK) || failed="$$failed spare-check"; fi; \
+	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(FINAL_DIR) $(FINAL_NETLIST) || failed="$$failed scan-sim"; \
+	BUILD=$(abspath $(FINAL_DIR)) bash formal/run.sh || failed="$$failed proof"; \
+	if [ "$(CHANGE)" != none ]; then $(SPARE_CHECK) || failed="$$failed spare-check"; fi; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL (failed:$$failed)"; exit 1; fi; \
-	echo "own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof$(if $(filter change,$(LAYOUT_SOURCE)),$(comma) spare-check))"
+	echo "own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim, proof$(if $(filter-out none,$(CHANGE)),$(comma) spare-check))"
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-.PHONY: feed-points check-feed-points signoff-layout signoff-checks signoff-start signoff
+.PHONY: feed-points check-feed-points frozen-checks signoff-layout signoff-checks signoff-revision \
+        signoff-start signoff
 
 # IR-drop feed points of one revision, committed under signoff/
 feed-points: $(LAYOUT_DIR)/3_pdn.odb
 	DATABASE=$< OUTPUT=signoff/$(TOP).feed_$(REVISION).toml REVISION=$(REVISION) \
 	    $(OPENROAD) scripts/gen_feed_points.tcl
 
-# A changed layout keeps release 1.0's grid, so its final database serves
-ifeq ($(LAYOUT_SOURCE),change)
-FEED_DATABASE := $(LAYOUT_DIR)/final.odb
-else
-FEED_DATABASE := $(LAYOUT_DIR)/3_pdn.odb
-endif
+# A changed layout keeps the frozen design's grid, so its final database
+# serves
+FEED_DATABASE := $(if $(filter none,$(CHANGE)),$(LAYOUT_DIR)/3_pdn.odb,$(FINAL_DIR)/final.odb)
 
 check-feed-points: $(FEED_DATABASE)
-	DATABASE=$< OUTPUT=$(LAYOUT_DIR)/feed_points.toml REVISION=$(REVISION) \
+	DATABASE=$< OUTPUT=$(FINAL_DIR)/feed_points.toml REVISION=$(REVISION) \
 	    $(OPENROAD) scripts/gen_feed_points.tcl
-	diff $(LAYOUT_DIR)/feed_points.toml signoff/$(TOP).feed_$(REVISION).toml
+	diff $(FINAL_DIR)/feed_points.toml signoff/$(TOP).feed_$(REVISION).toml
 
-# Every stage of one revision, and then the sign-off command and the own
-# scripts on it. A failure does not stop the later steps, so that one run
-# lists every miss.
+# Each change has its own configuration, signoff/$(TOP).CHANGE.toml, and the
+# frozen design keeps release 1.0's, signoff/$(TOP).toml
+SIGNOFF_CONFIG  := $(if $(filter none,$(CHANGE)),signoff/$(TOP).toml,signoff/$(TOP).$(CHANGE).toml)
+EARLIER_CHANGES := $(if $(filter none,$(CHANGE)),,$(filter-out $(CHANGE),$(call changes_upto,$(CHANGE),$(CHANGES))))
+
+# The frozen check of every change before CHANGE, and revision B's frozen
+# check against revision A in the frozen design, each in its own folder.
+# A's frozen design layout must exist for B's.
+frozen-checks:
+	@failed=""; \
+	for change in $(EARLIER_CHANGES); do \
+	    signoff run signoff/$(TOP).$$change.toml -D revision=$(REVISION) --only frozen \
+	        --out $(BUILD)/signoff/frozen-$$change-$(REVISION) || failed="$$failed $$change"; \
+	done; \
+	if [ "$(REVISION)" = b ]; then \
+	    signoff run signoff/$(TOP).toml -D revision=b --only frozen \
+	        --out $(BUILD)/signoff/frozen-release-b || failed="$$failed frozen-design"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "frozen-checks $(REVISION): FAIL ($$failed)"; exit 1; fi; \
+	echo "frozen-checks $(REVISION): PASS"
+
+# Every stage of one revision up to the final layout of CHANGE and its
+# views. The frozen checks of the earlier changes run beside the last stage.
 signoff-layout:
-	@$(MAKE) final views REVISION=$(REVISION) && echo "signoff-layout $(REVISION): PASS" \
-	    || { echo "signoff-layout $(REVISION): FAIL"; exit 1; }
+	@failed=""; \
+	date +"signoff-layout $(REVISION): start %H:%M:%S"; \
+	$(MAKE) final $(foreach change,$(EARLIER_CHANGES),$(ECO_BUILD)/$(change)/$(REVISION)/final.gds) \
+	    REVISION=$(REVISION) || failed="$$failed earlier"; \
+	date +"signoff-layout $(REVISION): earlier layouts %H:%M:%S"; \
+	$(MAKE) frozen-checks REVISION=$(REVISION) > $(BUILD)/frozen_checks_$(REVISION).log 2>&1 & frozen=$$!; \
+	$(MAKE) $(FINAL_DIR)/final.gds views REVISION=$(REVISION) || failed="$$failed final"; \
+	date +"signoff-layout $(REVISION): final layout and views %H:%M:%S"; \
+	wait $$frozen || failed="$$failed frozen-checks"; \
+	tail -n 1 $(BUILD)/frozen_checks_$(REVISION).log; \
+	if [ -n "$$failed" ]; then echo "signoff-layout $(REVISION): FAIL ($$failed)"; exit 1; fi; \
+	echo "signoff-layout $(REVISION): PASS"
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
 # SIGNOFF_FLAGS=--release makes the run a release. The two can't be given
@@ -388,233 +546,53 @@ SIGNOFF_FLAGS ?=
 
 signoff-checks:
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -D revision=$(REVISION) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) check-feed-points own-checks check-views REVISION=$(REVISION) || failed="$$failed own-checks"; \
+	date +"signoff-checks $(REVISION): end %H:%M:%S"; \
 	if [ -n "$$failed" ]; then echo "signoff-checks $(REVISION): FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff-checks $(REVISION): PASS"
 
-# The two layouts run side by side, each with THREADS threads and its own
-# log, and then their checks side by side and the pin comparison of the two
-# final layouts. A failure does not stop the later steps.
-#
-# Release 1.1 (LAYOUT_SOURCE=change) starts from the synthesized netlist of
-# the current RTL and release 1.0's files. With LAYOUT_SOURCE=flow, revision
-# B stitches its scan chains in revision A's order, so its placement waits
-# for A's, and its floorplan and global placement run beside A's placement.
-ifeq ($(LAYOUT_SOURCE),change)
-signoff-start:
-	$(MAKE) synth release-1.0-unpack
-else
+# One revision's layout and then its checks, so that the checks of the
+# revision that finishes first run beside the other's layout
+signoff-revision:
+	@failed=""; \
+	$(MAKE) signoff-layout REVISION=$(REVISION) || failed="$$failed layout"; \
+	$(MAKE) signoff-checks REVISION=$(REVISION) || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-revision $(REVISION): FAIL ($$failed)"; exit 1; fi; \
+	echo "signoff-revision $(REVISION): PASS"
+
+# Revision B stitches its scan chains in revision A's order, so its
+# placement waits for A's, and its floorplan and global placement run beside
+# A's placement. The changes' sources and netlists are made meanwhile.
 signoff-start:
 	@failed=""; \
 	$(MAKE) synth || failed="$$failed synth"; \
+	$(MAKE) eco-synth > $(BUILD)/eco_synth.log 2>&1 & changes=$$!; \
 	$(MAKE) $(BUILD)/a/4_place.odb REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
 	$(MAKE) $(BUILD)/b/4_gpl.odb REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	wait $$changes || failed="$$failed eco-synth"; \
 	wait $$revision_a || failed="$$failed place-a"; \
 	wait $$revision_b || failed="$$failed gpl-b"; \
 	if [ -n "$$failed" ]; then echo "signoff-start: FAIL ($$failed)"; exit 1; fi
-endif
 
+# Both revisions side by side, each with THREADS threads and its own log,
+# then the pin comparison of the two final layouts and the check of the
+# released layouts. A failure does not stop the later steps, so that one
+# run lists every miss.
 signoff:
-	@failed=""; \
+	@mkdir -p $(BUILD); failed=""; \
+	date +"signoff: start %H:%M:%S"; \
 	$(MAKE) signoff-start || failed="$$failed start"; \
-	$(MAKE) signoff-layout REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
-	$(MAKE) signoff-layout REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
-	wait $$revision_a || failed="$$failed layout-a"; \
-	wait $$revision_b || failed="$$failed layout-b"; \
-	$(MAKE) signoff-checks REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
-	$(MAKE) signoff-checks REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	date +"signoff: placed %H:%M:%S"; \
+	$(MAKE) signoff-revision REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) signoff-revision REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	wait $$revision_a || failed="$$failed a"; \
+	date +"signoff: revision a done %H:%M:%S"; \
 	wait $$revision_b || failed="$$failed b"; \
+	date +"signoff: revision b done %H:%M:%S"; \
 	tail -n 3 $(BUILD)/signoff_a.log $(BUILD)/signoff_b.log; \
 	$(MAKE) compare-pins || failed="$$failed compare-pins"; \
+	$(MAKE) release-check || failed="$$failed release-check"; \
+	date +"signoff: end %H:%M:%S"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff: PASS"
-
-# =============================================================================
-# Release 1.0 databases
-# =============================================================================
-.PHONY: release-1.0-unpack release-1.0-archive release-1.0-rebuild
-
-# The routed databases of release 1.0 are kept compressed in release/1.0, so
-# that a change after hand-off starts from them without four hours of layout.
-# They are byte for byte what the flow at the release commit builds.
-RELEASE_1_0        := release/1.0
-RELEASE_1_0_COMMIT := 62cdf54
-RELEASE_1_0_BUILD  := $(BUILD)/release_1_0
-
-# Each file is checked against SHA256SUMS before it takes its name
-release-1.0-unpack: $(foreach revision,a b,$(RELEASE_1_0_BUILD)/$(revision)/final.odb \
-                        $(RELEASE_1_0_BUILD)/$(revision)/final.v $(RELEASE_1_0_BUILD)/$(revision)/scan_order.txt) \
-                    $(RELEASE_1_0_BUILD)/synth/$(TOP).v
-
-# $(call release_file,command writing the file to stdout,name in SHA256SUMS)
-define release_file
-	mkdir -p $(@D)
-	$(1) > $@.part
-	@expected=$$(awk -v name=$(2) '$$2 == name {print $$1}' $(RELEASE_1_0)/SHA256SUMS); \
-	actual=$$(sha256sum < $@.part | cut -d' ' -f1); \
-	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	    echo "release-1.0-unpack: $(2) does not match SHA256SUMS"; exit 1; fi
-	mv $@.part $@
-endef
-
-$(RELEASE_1_0_BUILD)/%/final.odb: $(RELEASE_1_0)/ntn_sync_engine_%.odb.xz $(RELEASE_1_0)/SHA256SUMS
-	$(call release_file,xz -dc $<,ntn_sync_engine_$*.odb)
-
-$(RELEASE_1_0_BUILD)/%/final.v: $(RELEASE_1_0)/ntn_sync_engine_%.v.xz $(RELEASE_1_0)/SHA256SUMS
-	$(call release_file,xz -dc $<,ntn_sync_engine_$*.v)
-
-$(RELEASE_1_0_BUILD)/%/scan_order.txt: $(RELEASE_1_0)/ntn_sync_engine_%_scan_order.txt $(RELEASE_1_0)/SHA256SUMS
-	$(call release_file,cat $<,ntn_sync_engine_$*_scan_order.txt)
-
-$(RELEASE_1_0_BUILD)/synth/$(TOP).v: $(RELEASE_1_0)/ntn_sync_engine_synth.v.xz $(RELEASE_1_0)/SHA256SUMS
-	$(call release_file,xz -dc $<,ntn_sync_engine_synth.v)
-
-# The release's parasitics, extracted again from its database as its flow
-# did (the archive leaves them out)
-$(RELEASE_1_0_BUILD)/%/final.spef: $(RELEASE_1_0_BUILD)/%/final.odb flow/extract.tcl
-	STAGE_DIR=$(@D) REVISION=$* THREADS=$(CHANGE_THREADS) EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ \
-	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
-	@test -f $@
-
-# Writes the archive from a build of the release commit (RELEASED=its build
-# folder), with the synthesized netlist, each revision's final netlist and
-# the constraints as used
-RELEASED ?= $(RELEASE_1_0_BUILD)/source/build
-release-1.0-archive:
-	mkdir -p $(RELEASE_1_0)
-	for revision in a b; do \
-	    xz -T 4 -9 -c $(RELEASED)/$$revision/final.odb > $(RELEASE_1_0)/ntn_sync_engine_$$revision.odb.xz; \
-	    xz -T 4 -9 -c $(RELEASED)/$$revision/final.v > $(RELEASE_1_0)/ntn_sync_engine_$$revision.v.xz; \
-	    for mode in func shift; do \
-	        cp $(RELEASED)/$$revision/views/ntn_sync_engine_$$mode.sdc $(RELEASE_1_0)/ntn_sync_engine_$${revision}_$$mode.sdc; \
-	    done; \
-	    cp $(RELEASED)/$$revision/scan_order.txt $(RELEASE_1_0)/ntn_sync_engine_$${revision}_scan_order.txt; \
-	done
-	xz -T 4 -9 -c $(RELEASED)/synth/ntn_sync_engine.v > $(RELEASE_1_0)/ntn_sync_engine_synth.v.xz
-	(cd $(RELEASED) && sha256sum a/final.odb b/final.odb a/final.v b/final.v synth/ntn_sync_engine.v \
-	                             a/scan_order.txt b/scan_order.txt) \
-	    | sed -e 's# \([ab]\)/final\.\(odb\|v\)$$# ntn_sync_engine_\1.\2#' -e 's# synth/ntn_sync_engine\.v$$# ntn_sync_engine_synth.v#' \
-	          -e 's# \([ab]\)/scan_order\.txt$$# ntn_sync_engine_\1_scan_order.txt#' \
-	    > $(RELEASE_1_0)/SHA256SUMS
-	cat $(RELEASE_1_0)/SHA256SUMS
-
-# Builds both layouts again from the release commit, in a folder of their
-# own, and compares the databases with the archive (about four hours)
-release-1.0-rebuild:
-	rm -rf $(RELEASE_1_0_BUILD)/source
-	mkdir -p $(RELEASE_1_0_BUILD)/source
-	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_BUILD)/source
-	cd $(RELEASE_1_0_BUILD)/source && $(MAKE) synth BUILD=build THREADS=6 && \
-	    { $(MAKE) build/a/4_place.odb REVISION=a BUILD=build THREADS=6 > build_a.log 2>&1 & a=$$!; \
-	      $(MAKE) build/b/4_gpl.odb REVISION=b BUILD=build THREADS=6 > build_b.log 2>&1 & b=$$!; \
-	      wait $$a; status=$$?; wait $$b && [ $$status -eq 0 ]; } && \
-	    { $(MAKE) final views REVISION=a BUILD=build THREADS=6 >> build_a.log 2>&1 & a=$$!; \
-	      $(MAKE) final views REVISION=b BUILD=build THREADS=6 >> build_b.log 2>&1 & b=$$!; \
-	      wait $$a; status=$$?; wait $$b && [ $$status -eq 0 ]; }
-	@for revision in a b; do \
-	    expected=$$(awk -v name=ntn_sync_engine_$$revision.odb '$$2 == name {print $$1}' $(RELEASE_1_0)/SHA256SUMS); \
-	    actual=$$(sha256sum < $(RELEASE_1_0_BUILD)/source/build/$$revision/final.odb | cut -d' ' -f1); \
-	    if [ "$$expected" = "$$actual" ]; then echo "release-1.0-rebuild $$revision: same as the archive"; \
-	    else echo "release-1.0-rebuild $$revision: DIFFERS from the archive"; exit 1; fi; \
-	done
-
-# =============================================================================
-# Release 1.1: the change of release 1.0's layouts
-# =============================================================================
-# Release 1.1 changes the RTL after hand-off, so each revision's layout is
-# release 1.0's with a functional patch (flow/eco_change.tcl): the patch
-# comes from release 1.0's synthesized netlist and the current one, mapped
-# onto the netlist of the release database, and the stage applies it with
-# every release cell locked in place, adds the spare-cell clusters at the
-# sites of flow/spare_sites_$(REVISION).txt, and routes the changed nets
-# again. The stage runs at a pinned thread count, whatever THREADS says,
-# so that it repeats exactly. With LAYOUT_SOURCE=change the stage's result
-# is the revision's final layout.
-.PHONY: change change-check spare-sites
-
-CHANGE_THREADS := 6
-RELEASE_DIR    := $(RELEASE_1_0_BUILD)/$(REVISION)
-SPARE_SITES    := flow/spare_sites_$(REVISION).txt
-CHANGE_ENV      = STAGE_DIR=$(LAYOUT_DIR) REVISION=$(REVISION) THREADS=$(CHANGE_THREADS) \
-                  RELEASE_DIR=$(RELEASE_DIR) ECO_PATCH=$(LAYOUT_DIR)/eco_patch.txt SPARE_SITES=$(SPARE_SITES)
-PATCH_LIBS     := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-
-change: $(LAYOUT_DIR)/8_eco_sized.odb $(LAYOUT_DIR)/8_eco_sized_timing.rpt
-
-$(LAYOUT_DIR)/eco_patch.txt: $(NETLIST) $(RELEASE_1_0_BUILD)/synth/$(TOP).v $(RELEASE_DIR)/final.v \
-                             $(RELEASE_DIR)/scan_order.txt scripts/eco_patch.py
-	mkdir -p $(LAYOUT_DIR)
-	python3 scripts/eco_patch.py --old $(RELEASE_1_0_BUILD)/synth/$(TOP).v --new $(NETLIST) \
-	    --database $(RELEASE_DIR)/final.v --scan-order $(RELEASE_DIR)/scan_order.txt $(PATCH_LIBS) \
-	    --work $(LAYOUT_DIR)/eco_patch --output $@ 2>&1 | tee $(LAYOUT_DIR)/eco_patch.log
-
-$(LAYOUT_DIR)/8_eco_change.odb $(LAYOUT_DIR)/8_eco_change.def $(LAYOUT_DIR)/8_eco_change.spef \
-$(LAYOUT_DIR)/8_eco_change.v &: $(LAYOUT_DIR)/eco_patch.txt $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.spef \
-                                $(RELEASE_DIR)/scan_order.txt $(SPARE_SITES) flow/eco_change.tcl flow/spares.tcl \
-                                flow/common.tcl flow/corners.tcl flow/layer_rc.tcl
-	$(CHANGE_ENV) $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco_change.log
-	@test -f $(LAYOUT_DIR)/8_eco_change.spef
-
-# Sizing in place and the extracted timing each read the routed change in
-# a session of their own, so that the constraints see the new registers
-$(LAYOUT_DIR)/8_eco_sized.odb $(LAYOUT_DIR)/8_eco_sized.def $(LAYOUT_DIR)/8_eco_sized.spef \
-$(LAYOUT_DIR)/8_eco_sized.v &: $(LAYOUT_DIR)/8_eco_change.odb $(LAYOUT_DIR)/8_eco_change.spef
-	$(CHANGE_ENV) ECO_STEP=size $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco_sized.log
-	@test -f $(LAYOUT_DIR)/8_eco_sized.spef
-
-$(LAYOUT_DIR)/8_eco_sized_timing.rpt: $(LAYOUT_DIR)/8_eco_sized.spef
-	$(CHANGE_ENV) ECO_STEP=report $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco_change_report.log
-	@test -f $@
-
-ifeq ($(LAYOUT_SOURCE),change)
-eco: $(LAYOUT_DIR)/final.odb
-
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: \
-        $(LAYOUT_DIR)/8_eco_sized.odb $(LAYOUT_DIR)/8_eco_sized_timing.rpt
-	for kind in odb def spef; do cp $(LAYOUT_DIR)/8_eco_sized.$$kind $(LAYOUT_DIR)/final.$$kind; done
-endif
-
-# The changed database's netlist against the current RTL's synthesized
-# netlist, register by register, with the scan enable and test mode low
-change-check:
-	python3 scripts/eco_patch.py --old $(RELEASE_1_0_BUILD)/synth/$(TOP).v --new $(NETLIST) \
-	    --check $(LAYOUT_DIR)/final.v $(PATCH_LIBS) --work $(LAYOUT_DIR)/change_check
-
-# Spare-cluster sites of one revision, from release 1.0's database; the
-# result is committed
-spare-sites: $(RELEASE_DIR)/final.odb
-	DATABASE=$< CLUSTERS=20 OUTPUT=$(SPARE_SITES) SOURCE="release 1.0's database of revision $(REVISION)" \
-	    $(OPENROAD) -python scripts/spare_sites.py
-
-# =============================================================================
-# Metal-only change through the spare cells
-# =============================================================================
-# A fix after release reconnects spare cells and routes the changed nets
-# again, with every cell and the fill in place. METAL_ECO_BASE is the routed
-# database and METAL_ECO_CHANGE the change file. The stage runs at a pinned
-# thread count, so that it repeats exactly.
-.PHONY: eco-metal
-
-METAL_ECO_THREADS := 2
-METAL_ECO_BASE    ?= $(LAYOUT_DIR)/final.odb
-METAL_ECO_CHANGE  ?= tests/eco_metal/trial_change.txt
-METAL_ECO_DIR     := $(LAYOUT_DIR)/eco_metal
-METAL_ECO_ENV      = STAGE_DIR=$(METAL_ECO_DIR) REVISION=$(REVISION) THREADS=$(METAL_ECO_THREADS) \
-                     METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_CHANGE=$(METAL_ECO_CHANGE)
-
-eco-metal: $(METAL_ECO_DIR)/9_eco_metal.gds
-
-$(METAL_ECO_DIR)/9_eco_metal.odb $(METAL_ECO_DIR)/9_eco_metal.def $(METAL_ECO_DIR)/9_eco_metal.v \
-$(METAL_ECO_DIR)/9_eco_metal.spef &: $(METAL_ECO_BASE) $(METAL_ECO_CHANGE) flow/eco_metal.tcl flow/common.tcl
-	mkdir -p $(METAL_ECO_DIR)
-	$(METAL_ECO_ENV) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(METAL_ECO_DIR)/9_eco_metal.log
-	@test -f $(METAL_ECO_DIR)/9_eco_metal.spef
-
-$(METAL_ECO_DIR)/9_eco_metal.gds: $(METAL_ECO_DIR)/9_eco_metal.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_DIR)/9_eco_metal.def -rd gds_file=$@ -rd top=$(TOP) \
-	    2>&1 | tee $(METAL_ECO_DIR)/9_eco_metal_gds.log
-	@test -f $@

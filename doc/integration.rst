@@ -344,9 +344,10 @@ Cluster  Revision A x, y (um)  Revision B x, y (um)
 19        1519.1,   634.5        629.7,  1425.8
 =======  ====================  ====================
 
-Release 1.0 remains buildable. Its routed databases, netlists and
-constraints are kept in ``release/1.0``, and ``make release-1.0-rebuild``
-builds them from the release commit.
+Every release remains buildable from the tree. The tree's RTL and flow
+are release 1.0's, and each later release is a change in ``eco/`` applied
+to the layouts of the one before. ``make release-check`` compares the
+final databases of a build with the SHA-256 of the released ones.
 
 10 Known limits
 ===============

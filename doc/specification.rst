@@ -684,8 +684,8 @@ drives at most eight pins, the library's fan-out limit. The spare cells are
 5,116.6 um2 in each revision.
 
 The sites are a k-centre cover of release 1.0's logic cells, written by
-``make spare-sites`` into ``flow/spare_sites_a.txt`` and
-``flow/spare_sites_b.txt``. The change stage places each cluster's cells in
+``make held-rates-sites`` into ``eco/held_rates/spare_sites_a.txt`` and
+``eco/held_rates/spare_sites_b.txt``. The change stage places each cluster's cells in
 free sites next to its site with every release 1.0 cell locked. The sites
 are given in the table below. Every logic cell lies within 303 um
 (revision A) and 301 um (revision B) of a site, and the site files give the

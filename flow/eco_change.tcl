@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 set release_dir $::env(RELEASE_DIR)
 set patch_file  $::env(ECO_PATCH)
@@ -99,46 +100,10 @@ proc connect_supplies {} {
     }
 }
 
-# A detailed route on a routed block can stop on a pin without an access
-# point (DRT-1231) on a net that the change did not touch. Such a net loses
-# its wires too, and the route runs again.
+# The route and its antenna rounds, retried on a pin without access
 proc route_change {stage} {
-    set block [ord::get_db_block]
-    set attempts 0
-    while {[catch {route_with_antenna_rounds $stage} message]} {
-        incr attempts
-        if {![string match *DRT-1231* $message] || $attempts > 2} {
-            error $message
-        }
-        set nets {}
-        foreach {match name} [regexp -all -inline {(?:net|Net|for) (\S+?)[/ .]} $message] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set inst [$block findInst $name]
-                if {$inst ne "NULL"} {
-                    foreach iterm [$inst getITerms] {
-                        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                            lappend nets [$iterm getNet]
-                        }
-                    }
-                }
-            } else {
-                lappend nets $net
-            }
-        }
-        if {[llength $nets] == 0} {
-            error "eco_change: DRT-1231 without a net or cell to reroute: $message"
-        }
-        global_route -start_incremental
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            touch $net
-        }
-        global_route -end_incremental
-        puts "eco_change: DRT-1231, [llength $nets] more nets routed again: [lmap net $nets {$net getName}]"
-    }
+    global stage_dir
+    route_with_retries eco_change $stage_dir/${stage}_route [list route_with_antenna_rounds $stage]
 }
 
 # =============================================================================

@@ -2,6 +2,7 @@
 # eco_metal.tcl : metal-only change through the spare cells
 # -----------------------------------------------------------------------------
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 set base_db     $::env(METAL_ECO_BASE)
 set change_file $::env(METAL_ECO_CHANGE)
@@ -205,52 +206,11 @@ dict for {name flag} $touched {
 puts "eco_metal: wires of $destroyed nets removed, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file $stage_dir/${output}_congestion.rpt
 
-# A detailed route on a routed block can stop on a pin without an access
-# point (DRT-1231) on a net that the change did not touch. That net loses
-# its wires too, and the route runs again. The error's text only reaches
-# the log, not the Tcl result, so the pin is read from a copy of the log.
-set attempts 0
+# Retried on a pin without access (flow/eco_route.tcl)
 set drc_report $stage_dir/${output}_drc.rpt
-while {1} {
-    set route_log $stage_dir/${output}_route_$attempts.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-        break
-    }
-    incr attempts
-    if {$message ne "DRT-1231" || $attempts > 2} {
-        error "eco_metal: detailed route stopped with $message"
-    }
-    set stream [open $route_log r]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    set nets {}
-    foreach {match pin} $pins {
-        if {![regexp {^(.*)/([^/]+)$} $pin -> name term]} {
-            error "eco_metal: cannot read pin $pin of DRT-1231"
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $name]]
-        }
-        if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
-            error "eco_metal: DRT-1231 names $pin, which is on no net"
-        }
-        lappend nets [[$inst findITerm $term] getNet]
-    }
-    if {[llength $nets] == 0} {
-        error "eco_metal: DRT-1231 without a pin in $route_log"
-    }
-    global_route -start_incremental
-    foreach net $nets {
-        touch $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    global_route -end_incremental
-    puts "eco_metal: DRT-1231, [llength $nets] more nets routed again: [lmap net $nets {$net getName}]"
-}
+lassign [route_with_retries eco_metal $stage_dir/${output}_route \
+             [list detailed_route -output_drc $drc_report -verbose 1]] attempts rerouted
+incr destroyed [llength $rerouted]
 puts "eco_metal: detailed route done after $attempts retries ([elapsed])"
 
 # =============================================================================

@@ -503,7 +503,6 @@ module ntn_sync_engine #(
         .correlation_q     (chain_q[0]),
         .correlation_cell  (correlation_cell),
         .correlation_shift (correlation_shift),
-        .search_start      (search_start),
         .capture_index     (capture_index),
         .ramp_rate0        (configuration[14][15:0]),
         .ramp_rate1        (configuration[14][31:16]),

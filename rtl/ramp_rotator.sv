@@ -11,7 +11,6 @@ module ramp_rotator (
     input  logic        [8:0]  correlation_cell,
     input  logic        [1:0]  correlation_shift,
 
-    input  logic               search_start,
     input  logic        [2:0]  capture_index,
     input  logic signed [15:0] ramp_rate0,
     input  logic signed [15:0] ramp_rate1,
@@ -31,13 +30,8 @@ module ramp_rotator (
     // -----------------------------------------------------------------------
     // Ramp phases of this capture
     // -----------------------------------------------------------------------
-    // The rates are taken from the configuration at the search's launch, so
-    // that a COMMIT during a search applies from the next capture and every
-    // cell of a capture gets the same phase. The capture index is held by the
-    // sequencer for the whole search. The stages below settle long before the
-    // first correlation.
-    logic signed [15:0] held_rate0;
-    logic signed [15:0] held_rate1;
+    // The capture index and the rates are held for the whole search, so the
+    // two registered stages below settle long before the first correlation.
     logic        [5:0]  square;
     logic signed [22:0] ramp_product0;
     logic signed [22:0] ramp_product1;
@@ -48,24 +42,14 @@ module ramp_rotator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_rate0 <= '0;
-            held_rate1 <= '0;
-        end else if (search_start) begin
-            held_rate0 <= ramp_rate0;
-            held_rate1 <= ramp_rate1;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             ramp_product0 <= '0;
             ramp_product1 <= '0;
             phase0        <= '0;
             phase1        <= '0;
             update_first  <= 1'b0;
         end else begin
-            ramp_product0 <= held_rate0 * $signed({1'b0, square});
-            ramp_product1 <= held_rate1 * $signed({1'b0, square});
+            ramp_product0 <= ramp_rate0 * $signed({1'b0, square});
+            ramp_product1 <= ramp_rate1 * $signed({1'b0, square});
             phase0        <= 10'((ramp_product0 + 23'sd32) >>> 6);
             phase1        <= 10'((ramp_product1 + 23'sd32) >>> 6);
             update_first  <= capture_index < 3'd2;

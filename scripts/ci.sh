@@ -9,6 +9,7 @@ build=${BUILD:-build}
 build_path=$(realpath -m "$build")
 threads=${THREADS:-4}
 config=signoff/ntn_sync_engine.toml
+latest=$(make -s --no-print-directory print-latest-change)
 log_dir=$build/ci
 mkdir -p "$log_dir"
 
@@ -42,9 +43,15 @@ step units_ctrl   env BUILD="$build_path/ci_units" sh tests/units/run_control.sh
 step proof        env BUILD="$build_path" bash formal/run.sh
 
 # =============================================================================
-# Sign-off on the sources: lock, design, bench, mutants and coverage
+# Sign-off on the sources
 # =============================================================================
-step signoff_function signoff run $config --only lock,design,bench,mutants,coverage --out "$build/signoff/ci_function"
+# The frozen design's bench, then the latest change's copy of the sources
+# with its bench, mutants and coverage
+step signoff_frozen   signoff run $config --only lock,design,bench --out "$build/signoff/ci_frozen"
+step eco_sources      make eco-sources BUILD="$build"
+step model_change     python3 -m unittest discover -s "$build/eco/$latest/src/model/tests"
+step signoff_change   signoff run "signoff/ntn_sync_engine.$latest.toml" --only lock,design,bench,mutants,coverage \
+                          --out "$build/signoff/ci_change"
 
 # =============================================================================
 # Flow through placement, its own check, and the early sign-off

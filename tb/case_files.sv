@@ -24,7 +24,6 @@ module case_files;
   logic [23:0] samples   [0:SAMPLE_MAX-1];
   logic [71:0] nco       [0:NCO_MAX-1];
   logic [63:0] records   [0:RECORD_MAX-1];
-  logic [31:0] commit    [0:1];
 
   string name;
 
@@ -35,7 +34,6 @@ module case_files;
   int record_count = 0;
   int status_required = 0;
   int capture_count = 0;
-  bit has_commit = 1'b0;
 
   function automatic bit file_present(string path);
     int handle;
@@ -57,7 +55,6 @@ module case_files;
       2: $readmemh(path, events);
       3: $readmemh(path, samples);
       4: $readmemh(path, nco);
-      6: $readmemh(path, commit);
       default: $readmemh(path, records);
     endcase
     return 1'b1;
@@ -91,10 +88,6 @@ module case_files;
     if (nco_count > 0 && !read_file({folder, "nco.hex"}, 4))
       return 1'b0;
     if (record_count > 0 && !read_file({folder, "records.hex"}, 5))
-      return 1'b0;
-    // only cases with a COMMIT during a search have commit.hex
-    has_commit = file_present({folder, "commit.hex"});
-    if (has_commit && !read_file({folder, "commit.hex"}, 6))
       return 1'b0;
     if (events[event_count-1][FLAG_END] !== 1'b1) begin
       fail($sformatf("case %s: last event is not the end of the stream", case_name));

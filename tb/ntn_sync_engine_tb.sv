@@ -161,7 +161,6 @@ module ntn_sync_engine_tb;
   longint      sf9_end_history[$];
   longint      sf9_count_history[$];
   int          sf9_end_count = 0;
-  longint      sf8_history[$];
 
   // completion records and the search relation
   completion_t completions[$];
@@ -227,19 +226,16 @@ module ntn_sync_engine_tb;
     return PASS_CYCLES * passes + DRAIN_SPACING * (entries - 1) + PIPELINE_CYCLES;
   endfunction
 
-  // Edge after the strobe's that samples search_start when extract_done came first
-  localparam int STROBE_START_EDGES = 3;
-
   // Count of a completion record from the strobe that ends subframe 9 and the edge that
-  // took its last sample, -1 without a last sample. When extract_done comes first, the
-  // registered strobe sets the pending search at the next edge and search_start follows.
+  // took its last sample. The documents fix the start to the edge only when extract_done
+  // is the later event, so a strobe after it gives no figure (-1).
   function automatic longint schedule_count(longint strobe_cycle, longint last_sample_cycle);
     longint done_cycle;
     if (last_sample_cycle < 0)
       return -1;
     done_cycle = last_sample_cycle + EXTRACT_DONE_EDGES;
-    if (done_cycle + 2 - strobe_cycle < STROBE_START_EDGES)
-      return STROBE_START_EDGES + search_schedule_cycles();
+    if (done_cycle < strobe_cycle + 2)
+      return -1;
     return done_cycle + 2 + search_schedule_cycles() - strobe_cycle;
   endfunction
 
@@ -362,7 +358,6 @@ module ntn_sync_engine_tb;
     if (subframe_index == 8) begin
       sf8_count++;
       prediction_pending = 1'b1;
-      sf8_history.push_back(cycle);
     end
     if (subframe_index == 9) begin
       subframe9_samples = 0;
@@ -393,7 +388,6 @@ module ntn_sync_engine_tb;
     last_sf9_sample_cycle = -1;
     sf9_end_history.delete();
     sf9_count_history.delete();
-    sf8_history.delete();
     nco_requests.delete();
   endfunction
 
@@ -580,7 +574,7 @@ module ntn_sync_engine_tb;
     if (expected == -2)
       fail($sformatf("capture %0d: completion record with no complete subframe 9 before it", entry.capture));
     else if (expected < 0)
-      fail($sformatf("capture %0d: no last sample of its subframe 9 was seen, so the schedule gives no count",
+      fail($sformatf("capture %0d: its subframe 9 ended after extract_done, so the schedule gives no count",
                      entry.capture));
     else if (longint'(entry.cycles) != expected)
       fail($sformatf("capture %0d: completion record counts %0d search cycles, the search schedule %0d",
@@ -838,13 +832,11 @@ module ntn_sync_engine_tb;
     end
   endtask
 
-  // A whole case from reset to its last result word, with a COMMIT of the case's
-  // RAMP_RATE at a point of a search when commit_point is 0 or more
-  task automatic run_case(string name, bit hammer = 1'b0, int commit_point = -1);
+  // A whole case from reset to its last result word
+  task automatic run_case(string name, bit hammer = 1'b0);
     int first_record;
     int first_completion;
     bit continuous;
-    bit window_end;
     logic [31:0] data;
     if (!cases.load(name))
       return;
@@ -867,8 +859,6 @@ module ntn_sync_engine_tb;
     fork
       play_events();
       serve_case_checks(hammer);
-      if (commit_point >= 0)
-        commit_in_search(commit_point);
     join
     service_enabled = 1'b0;
     if (!samples.idle())
@@ -890,17 +880,15 @@ module ntn_sync_engine_tb;
           fail($sformatf("case %s: completion %0d (capture %0d) counts %0d search cycles, the first one %0d",
                          name, index - first_completion, completions[index].capture, completions[index].cycles,
                          completions[first_completion].cycles));
-      // a case of fewer than eight captures leaves its window running
-      window_end = (cases.capture_count % 8) == 0;
-      if (continuous || !window_end) begin
+      if (continuous) begin
         reg_write(CMD, CMD_STOP);
-        wait_status(1 << ST_RUNNING, 0, 10, {"case ", name, ": STOP after the last capture"});
+        wait_status(1 << ST_RUNNING, 0, 10, {"case ", name, ": STOP after the last window"});
       end
       reg_read(IRQ_STATUS, data);
-      if (data[IRQ_WINDOW_DONE] !== window_end)
-        fail($sformatf("case %s: IRQ_STATUS 0x%0h, WINDOW_DONE expected %0d", name, data, window_end));
+      if (data[IRQ_WINDOW_DONE] !== 1'b1)
+        fail($sformatf("case %s: IRQ_STATUS 0x%0h without WINDOW_DONE after the window", name, data));
       if (irq !== 1'b1)
-        fail($sformatf("case %s: irq low with IRQ_STATUS 0x%0h enabled", name, data));
+        fail($sformatf("case %s: irq low with WINDOW_DONE enabled", name));
       reg_write(IRQ_STATUS, 32'h7);
       hclk_wait(2);
       ahb.expect_read(IRQ_STATUS, 0, 32'h7);
@@ -1268,185 +1256,6 @@ module ntn_sync_engine_tb;
     reg_write(CMD, CMD_STOP);
     wait_status(1 << ST_RUNNING, 0, 10, "short_capture, STOP");
     close_frame();
-  endtask
-
-  // -------------------------------------------------------------------------
-  // ramp_commit
-  // -------------------------------------------------------------------------
-
-  // A COMMIT of new ramp rates is placed by the search schedule in the search of
-  // capture m, once per replay of the case. The search must hold the rates it was
-  // launched with, so every replay expects the same records.
-  localparam int COMMIT_POINTS   = 4;
-  localparam int HOLD_EDGES      = 8;
-  localparam int PREDICTOR_LIMIT = 2000;
-  localparam int REQUEST_EDGES   = 3;
-  localparam int ACK_EDGES       = 2;
-
-  // Zero-delay landing of the copy after the request toggle, used only to aim
-  localparam int COPY_AIM_EDGES  = 5;
-
-  longint commit_low = -1;
-  longint commit_high = -1;
-
-  function automatic string commit_point_name(int point);
-    case (point)
-      0:       return "first pass";
-      1:       return "middle pass";
-      2:       return "last pass";
-      default: return "final drain";
-    endcase
-  endfunction
-
-  // Region of a point in edges after the one that samples search_start. The final
-  // drain ends before the first entry of the last cell, cell 503 at every LANES.
-  task automatic commit_region(int point, output longint first, output longint last);
-    int passes;
-    int entries;
-    passes = (CELL_COUNT + lanes - 1) / lanes;
-    entries = 4 * (CELL_COUNT - (passes - 1) * lanes);
-    case (point)
-      0: begin
-        first = 1;
-        last = PASS_CYCLES;
-      end
-      1: begin
-        first = PASS_CYCLES * (passes / 2) + 1;
-        last = PASS_CYCLES * (passes / 2 + 1);
-      end
-      2: begin
-        first = PASS_CYCLES * (passes - 1) + 1;
-        last = PASS_CYCLES * passes;
-      end
-      default: begin
-        first = PASS_CYCLES * passes + 1;
-        last = PASS_CYCLES * passes + HOLD_EDGES + DRAIN_SPACING * (entries - 4);
-      end
-    endcase
-  endtask
-
-  // clk edges up to a moment, the first edge coming half a period after time 0
-  function automatic longint clk_edges_through(realtime moment);
-    return longint'($floor(moment / clk_period + 0.5));
-  endfunction
-
-  // The playback checks give up the register port between their transfers
-  task automatic claim_port();
-    wait (!service_busy);
-    hammer_active = 1'b1;
-  endtask
-
-  task automatic commit_in_search(int point);
-    int          capture;
-    longint      strobe;
-    longint      launch;
-    longint      first;
-    longint      last;
-    longint      target;
-    longint      aim;
-    realtime     data_end;
-    realtime     cleared;
-    logic [31:0] status;
-
-    capture = int'(cases.commit[0]);
-    commit_low = -1;
-    commit_high = -1;
-    if (!cases.has_commit) begin
-      fail($sformatf("case %s has no commit.hex", cases.name));
-      return;
-    end
-
-    // new rates staged after the previous capture, so only the COMMIT is timed
-    while (!(sf9_end_history.size() >= capture || playback_done))
-      @(stream_event);
-    claim_port();
-    reg_write(RAMP_RATE, cases.commit[1]);
-    hammer_active = 1'b0;
-
-    while (!(sf9_end_history.size() >= capture + 1 || playback_done))
-      @(stream_event);
-    if (playback_done) begin
-      fail($sformatf("capture %0d never ended, so no COMMIT was placed", capture));
-      return;
-    end
-    strobe = sf9_end_history[capture];
-    launch = strobe + sf9_count_history[capture] - search_schedule_cycles();
-    commit_region(point, first, last);
-    target = launch + first + (last - first) / 3;
-    wait_clk_cycle(target - 400);
-    claim_port();
-
-    // address phase from this falling edge of hclk, data phase up to the rising edge after next
-    forever begin
-      @(negedge hclk);
-      if (clk_edges_through($realtime + 1.5 * hclk_period) + COPY_AIM_EDGES >= target)
-        break;
-    end
-    data_end = $realtime + 1.5 * hclk_period;
-    ahb.push(1'b1, CMD, CMD_COMMIT);
-    ahb.run(1'b1);
-    if (ahb.responses[0].error !== 1'b0 || ahb.responses[0].waits != 0)
-      fail($sformatf("COMMIT in the %s: not OKAY without wait states", commit_point_name(point)));
-    forever begin
-      read_status(status);
-      if (!status[ST_COMMIT_PENDING])
-        break;
-      if ($realtime - data_end > 200.0 * hclk_period) begin
-        fail($sformatf("COMMIT in the %s: COMMIT_PENDING still 1 after 200 hclk cycles", commit_point_name(point)));
-        break;
-      end
-    end
-    cleared = $realtime - 0.5 * hclk_period;
-    hammer_active = 1'b0;
-
-    // The copy takes the staged set at the third clk edge after the data phase at the
-    // earliest, and its acknowledge clears COMMIT_PENDING at the third hclk edge after it
-    // at the earliest.
-    aim = clk_edges_through(data_end) + COPY_AIM_EDGES;
-    commit_low = clk_edges_through(data_end) + REQUEST_EDGES;
-    commit_high = clk_edges_through(cleared - ACK_EDGES * hclk_period - 0.001);
-    note($sformatf("%s: copy between search edges %0d and %0d (zero-delay %0d), region %0d to %0d, %s",
-                   commit_point_name(point), commit_low - launch, commit_high - launch, aim - launch, first, last,
-                   $sformatf("search of %0d edges, capture %0d", search_schedule_cycles(), capture)));
-    if (commit_low - launch < first || commit_high - launch > last)
-      fail($sformatf("COMMIT in the %s: copy between search edges %0d and %0d, outside %0d to %0d",
-                     commit_point_name(point), commit_low - launch, commit_high - launch, first, last));
-  endtask
-
-  // The copy waits for a predictor run, so none may overlap its bounds
-  function automatic void check_commit_clear_of_predictor(int point);
-    foreach (sf8_history[index])
-      if (commit_high >= sf8_history[index] + 1 && commit_low <= sf8_history[index] + 2 + PREDICTOR_LIMIT)
-        fail($sformatf("COMMIT in the %s: copy bounds %0d to %0d meet the predictor run from clk %0d",
-                       commit_point_name(point), commit_low, commit_high, sf8_history[index] + 1));
-  endfunction
-
-  task automatic run_ramp_commit();
-    for (int point = 0; point < COMMIT_POINTS; point++) begin
-      run_case("ramp_commit", 1'b0, point);
-      if (commit_low < 0)
-        fail($sformatf("COMMIT in the %s: no copy bounds", commit_point_name(point)));
-      check_commit_clear_of_predictor(point);
-    end
-  endtask
-
-  // -------------------------------------------------------------------------
-  // real_rate
-  // -------------------------------------------------------------------------
-
-  // Subframe 9 at 64 cycles a sample ends with its strobe 48 cycles after the last
-  // sample, so extract_done comes first and every count must be the strobe's figure.
-  task automatic run_real_rate();
-    run_case("real_rate");
-    foreach (sf9_count_history[index])
-      if (sf9_count_history[index] != STROBE_START_EDGES + search_schedule_cycles())
-        fail($sformatf("real_rate: subframe 9 end %0d has the figure %0d, not the strobe's %0d", index,
-                       sf9_count_history[index], STROBE_START_EDGES + search_schedule_cycles()));
-    foreach (completions[index])
-      note($sformatf("real_rate: capture %0d counts %0d search cycles, result_valid %0d cycles after the strobe",
-                     completions[index].capture, completions[index].cycles, completions[index].measured));
-    if (completions.size() < 2)
-      fail($sformatf("real_rate: %0d completion records, expected 2 or more", completions.size()));
   endtask
 
   // -------------------------------------------------------------------------
@@ -2832,8 +2641,6 @@ module ntn_sync_engine_tb;
       "reset_both":    return 6;
       "reset_sweep":   return 7;
       "short_capture": return 8;
-      "ramp_commit":   return 9;
-      "real_rate":     return 10;
       default:         return 0;
     endcase
   endfunction
@@ -2845,10 +2652,8 @@ module ntn_sync_engine_tb;
         run_workload();
       else if (test_name == "cases")
         run_cases();
-      else if (test_name == "nco_load") begin
+      else if (test_name == "nco_load")
         run_nco_load();
-        run_real_rate();
-      end
       else if (test_name == "continuous")
         run_continuous();
       else
@@ -2869,7 +2674,6 @@ module ntn_sync_engine_tb;
     @(run_event);
     if (run_index == 2) begin
       run_commit_sweep();
-      run_ramp_commit();
       -> finish_event;
     end
   end
@@ -2922,29 +2726,11 @@ module ntn_sync_engine_tb;
     end
   end
 
-  initial begin
-    @(run_event);
-    if (run_index == 9) begin
-      run_ramp_commit();
-      -> finish_event;
-    end
-  end
-
-  initial begin
-    @(run_event);
-    if (run_index == 10) begin
-      run_real_rate();
-      -> finish_event;
-    end
-  end
-
   function automatic real run_limit_ns();
     case (test_name)
-      "commit_sweep":                                   return 60.0e6;
-      "ramp_commit", "nco_load":                        return 40.0e6;
       "workload", "cases", "result_port", "continuous": return 30.0e6;
-      "real_rate":                                      return 20.0e6;
-      default:                                          return 10.0e6;
+      "commit_sweep", "nco_load":         return 20.0e6;
+      default:                            return 10.0e6;
     endcase
   endfunction
 

@@ -96,27 +96,9 @@ def peak_records(peak):
 # =============================================================================
 
 
-def capture_rates(ramp_rates, ramp_change=None, captures=CAPTURES):
-    """RAMP_RATE pair held by the search of each capture.
-
-    ramp_change is (m, new rates) for a COMMIT during the search of capture
-    m. The search reads the set in force at its launch, so capture m keeps the
-    old rates and the new ones apply from capture m + 1.
-    """
-    rates = [tuple(ramp_rates)] * captures
-    if ramp_change:
-        capture, new_rates = ramp_change
-        for index in range(capture + 1, captures):
-            rates[index] = tuple(new_rates)
-    return rates
-
-
-def search_window(captures, rates, lanes=SEARCH_LANES):
-    """Banks after capture 7 (bank, then cell ID) and the peak of the sweep.
-
-    rates holds one (rate0, rate1) pair per capture, see capture_rates.
-    """
-    banks, peak = search.window_search_rates(captures, lanes, rates)
+def search_window(captures, ramp_rates, lanes=SEARCH_LANES):
+    """Banks after capture 7 (bank, then cell ID) and the peak of the sweep."""
+    banks, peak = search.window_search(captures, lanes, *ramp_rates)
     words = [bank[:CELLS] for bank in banks.words]
     return words, Peak(*peak)
 
@@ -130,15 +112,13 @@ class Engine:
     """Port-level model of one run from reset.
 
     configuration uses the keys of predictor.fixed_point. ramp_rates are the
-    signed 16-bit RAMP_RATE fields, and ramp_change is an optional COMMIT of
-    new rates during a search (see capture_rates). running tells whether START
-    was issued, and run_search=False stops after the RE buffers.
+    signed 16-bit RAMP_RATE fields. running tells whether START was issued,
+    and run_search=False stops after the RE buffers.
     """
 
-    def __init__(self, configuration, ramp_rates=(0, 0), running=True, run_search=True, ramp_change=None):
+    def __init__(self, configuration, ramp_rates=(0, 0), running=True, run_search=True):
         self.configuration = configuration
         self.ramp_rates = ramp_rates
-        self.ramp_change = ramp_change
         self.running = running
         self.run_search = run_search
 
@@ -235,8 +215,7 @@ class Engine:
             result.captures.append(extractor.extract_subframe(samples))
             result.records.append(completion_record(index))
         if window_done and self.run_search:
-            rates = capture_rates(self.ramp_rates, self.ramp_change, len(result.captures))
-            result.banks, result.peak = search_window(result.captures, rates)
+            result.banks, result.peak = search_window(result.captures, self.ramp_rates)
             result.records.extend(peak_records(result.peak))
         return result
 

@@ -76,8 +76,6 @@ class CaseSpec:
     continuous: bool = False
     short_frames: tuple = ()
     second_window: tuple = ()
-    subframe9_cycles: int = 0
-    ramp_change: tuple = ()
 
 
 @dataclass
@@ -97,11 +95,6 @@ def windows(spec):
     if spec.second_window:
         plan.append(Window(*spec.second_window))
     return plan
-
-
-def complete_windows(spec):
-    """Windows whose eight frames are all in the stream."""
-    return [window for window in windows(spec) if window.first_frame + engine.CAPTURES <= spec.frames]
 
 
 def frame_window(spec, frame):
@@ -128,16 +121,6 @@ CASES = (
     CaseSpec("continuous", cell=253, offset=1, ramp_rates=(-1_200, 900), residual_ramp=0,
              snr_db=20.0, seed=15, frames=17, elevation_deg=55.0, azimuth_deg=150.0,
              continuous=True, short_frames=(8,), second_window=(9, 402, 2, 1, 0.0)),
-    # COMMIT of new rates during the search of capture 5. Cell 503 is drained
-    # last at every lane count, so a copy anywhere in that search reaches its
-    # updates. A step of 2^15 in ramp 1 turns every odd capture by half a turn.
-    CaseSpec("ramp_commit", cell=503, offset=3, ramp_rates=(-2_300, 1_200), residual_ramp=1,
-             snr_db=3.0, seed=16, elevation_deg=70.0, azimuth_deg=250.0,
-             ramp_change=(5, (4_100, 1_200 - 32_768))),
-    # Subframe 9 at the sample rate, so extract_done comes before the strobe
-    CaseSpec("real_rate", cell=131, offset=4, ramp_rates=(0, 1_024), residual_ramp=0,
-             snr_db=10.0, seed=17, spacing=64, frames=2, subframe9_cycles=engine.CYCLES_PER_MS,
-             elevation_deg=35.0, azimuth_deg=120.0),
 )
 
 CARRIER = 2_185_000_000
@@ -272,11 +255,7 @@ def schedule(spec):
                 gnss_tag = (gnss_tag + SECOND_GNSS_STEP) % (1 << 24)
                 items.append([start + FIRST_SAMPLE_DELAY + 8, EPOCH_STROBE, gnss_tag, None])
 
-            if subframe == 9 and spec.subframe9_cycles:
-                cycle = start + spec.subframe9_cycles
-                if cycle <= start + FIRST_SAMPLE_DELAY + (count - 1) * spacing:
-                    raise ValueError("%s: subframe 9 ends before its last sample" % spec.name)
-            elif subframe == 9:
+            if subframe == 9:
                 cycle = start + FIRST_SAMPLE_DELAY + (count - 1) * spacing + FIRST_SAMPLE_DELAY
             elif subframe == 8 and short:
                 cycle = start + SHORT_SUBFRAME8_CYCLES
@@ -388,11 +367,9 @@ def synthesize(spec, configuration, items, words):
             clean = ofdm.modulate_subframe(grid)
             if subframe == 9 and frame in phases:
                 # carrier phase left after the NCO: common phase less the ramp law
-                # of the rates that the capture's search holds
                 residual = window.residual_ramp if window else spec.residual_ramp
                 index = capture if window else frame
-                rates = engine.capture_rates(spec.ramp_rates, spec.ramp_change)[index % engine.CAPTURES]
-                ramp = rates[residual] * index * index * 2.0 ** -16
+                ramp = spec.ramp_rates[residual] * index * index * 2.0 ** -16
                 phase = COMMON_PHASE - phases[frame] - ramp
                 signal = ofdm.rotate(clean, frequency, rate, phase)
             else:
@@ -456,14 +433,13 @@ def later_window(spec, window, items, result, search):
         result.records.append(engine.completion_record(capture))
     result.captures.extend(captures)
     if search:
-        rates = engine.capture_rates(spec.ramp_rates)
-        result.banks, result.peak = engine.search_window(captures, rates)
+        result.banks, result.peak = engine.search_window(captures, spec.ramp_rates)
         result.records.extend(engine.peak_records(result.peak))
 
 
 def check_peaks(spec, peaks, banks, result):
     """Each window finds its own cell, and stale sums would change a later peak."""
-    for window, peak in zip(complete_windows(spec), peaks):
+    for window, peak in zip(windows(spec), peaks):
         if (peak.cell, peak.offset, peak.ramp) != (window.cell, window.offset, window.residual_ramp):
             raise RuntimeError("%s: window peak %s, planned cell %d offset %d ramp %d" % (
                 spec.name, peak, window.cell, window.offset, window.residual_ramp))
@@ -482,63 +458,6 @@ def check_peaks(spec, peaks, banks, result):
             raise RuntimeError("%s: window %d finds the same peak over stale sums" % (spec.name, index))
 
 
-def sweep_metrics(words):
-    """Metric of every hypothesis in sweep order (offset, cell, ramp)."""
-    fields = np.array([[datapath.word_unpack(word) for word in bank] for bank in words], dtype=np.int64)
-    return (fields[:, :, 0::2] ** 2 + fields[:, :, 1::2] ** 2).ravel()
-
-
-def sweep_record(metrics):
-    """Peak record of a metric array in sweep order, first maximum."""
-    index = int(np.argmax(metrics))
-    offset, rest = divmod(index, engine.CELLS * 2)
-    cell, ramp = divmod(rest, 2)
-    return engine.peak_records(engine.Peak(cell, offset, ramp, int(metrics[index])))
-
-
-def check_ramp_change(spec, captures):
-    """The peak record shows a COMMIT that a search does not hold off.
-
-    The search of capture m must keep the old rates. If it takes the new ones
-    from some update on, every update of capture m from that one on turns by
-    the new phase. Each hypothesis field gets exactly one update of capture m,
-    so each cut of the update stream mixes the field values of the two runs
-    below. The bench commits from the first pass to the drain of the last
-    pass, before the last cell's first entry, so every cut up to the first
-    update of cell 503 must change the peak record. So must a window that
-    never takes the new rates. Capture m + 1 carries no NSSS, so only a later
-    capture can show the new rates. Returns the last cut and the record.
-    """
-    capture, new_rates = spec.ramp_change
-    held = engine.capture_rates(spec.ramp_rates, spec.ramp_change)
-    early = list(held)
-    early[capture] = tuple(new_rates)
-    never = engine.capture_rates(spec.ramp_rates)
-
-    expected_words, _ = engine.search_window(captures, held)
-    early_words, _ = engine.search_window(captures, early)
-    old = sweep_metrics(expected_words)
-    new = sweep_metrics(early_words)
-    expected = sweep_record(old)
-
-    # place of each hypothesis's capture m update in the issue order, which
-    # runs by cell at every lane count
-    order = np.full(old.size, old.size * 4, dtype=np.int64)
-    updates = datapath.capture_updates(captures[capture], engine.SEARCH_LANES, capture, *spec.ramp_rates)
-    for place, (bank, cell, ramp, _, _, _) in enumerate(updates):
-        order[(bank * engine.CELLS + cell) * 2 + ramp] = place
-    last_cut = min(place for place, update in enumerate(updates) if update[1] == engine.CELLS - 1)
-
-    for cut in range(last_cut + 1):
-        if sweep_record(np.where(order >= cut, new, old)) == expected:
-            raise RuntimeError("%s: new rates from update %d of capture %d leave the peak record unchanged" % (
-                spec.name, cut, capture))
-    words, _ = engine.search_window(captures, never)
-    if sweep_record(sweep_metrics(words)) == expected:
-        raise RuntimeError("%s: a window without the new rates gives the same peak record" % spec.name)
-    return last_cut, expected
-
-
 def build(spec, search=True):
     configuration = geometry(spec)
     items = schedule(spec)
@@ -548,8 +467,7 @@ def build(spec, search=True):
     words = [predictor.fixed_point(configuration, tag, cycles) for _, tag, cycles in times]
     events, doppler = synthesize(spec, configuration, items, words)
 
-    model = engine.Engine(configuration, spec.ramp_rates, running=spec.window, run_search=search,
-                          ramp_change=spec.ramp_change or None)
+    model = engine.Engine(configuration, spec.ramp_rates, running=spec.window, run_search=search)
     result = model.run(events)
     if [(p.frequency, p.rate) for p in result.predictions] != words:
         raise RuntimeError("engine predictions differ from the schedule's")
@@ -559,13 +477,8 @@ def build(spec, search=True):
         later_window(spec, window, items, result, search)
         peaks.append(result.peak)
         banks.append(result.banks)
-    ramp_check = None
     if search:
-        check_peaks(spec, [peak for peak in peaks if peak], banks, result)
-        if spec.ramp_change:
-            ramp_check = check_ramp_change(spec, result.captures)
-            if ramp_check[1] != engine.peak_records(result.peak):
-                raise RuntimeError("%s: sweep of the held rates differs from the engine's peak" % spec.name)
+        check_peaks(spec, peaks, banks, result)
     return {
         "spec": spec,
         "configuration": configuration,
@@ -575,7 +488,6 @@ def build(spec, search=True):
         "result": result,
         "peaks": peaks,
         "banks": banks,
-        "ramp_check": ramp_check,
     }
 
 
@@ -634,9 +546,6 @@ def write_case(case, directory):
         _write(os.path.join(directory, "re_buffer.hex"), 32, words)
     if result.banks is not None:
         _write(os.path.join(directory, "banks.hex"), 64, [word for bank in result.banks for word in bank])
-    if spec.ramp_change:
-        capture, (rate0, rate1) = spec.ramp_change
-        _write(os.path.join(directory, "commit.hex"), 32, [capture, ((rate1 & 0xFFFF) << 16) | (rate0 & 0xFFFF)])
 
 
 def main():
@@ -656,8 +565,6 @@ def main():
         peak = result.peak
         summary = "peak cell %d offset %d ramp %d metric %d" % (
             peak.cell, peak.offset, peak.ramp, peak.metric) if peak else "no peak"
-        if case["ramp_check"]:
-            summary += ", cuts 0 to %d of capture %d change it" % (case["ramp_check"][0], spec.ramp_change[0])
         print("%-11s %6d events %6d samples %d predictions %d captures, %s" % (
             spec.name, len(case["events"]), len(result.sample_out), len(result.predictions),
             len(result.captures), summary))

@@ -395,14 +395,9 @@ def all_metrics(banks):
 
 def window_search(captures, lanes, rate0, rate1, fill=0):
     """Run eight captures through the datapath and sweep the banks."""
-    return window_search_rates(captures, lanes, [(rate0, rate1)] * len(captures), fill)
-
-
-def window_search_rates(captures, lanes, capture_rates, fill=0):
-    """window_search with the (rate0, rate1) pair that each capture's search holds."""
     banks = AccumulatorBanks(fill)
-    for capture, (res, rates) in enumerate(zip(captures, capture_rates)):
-        banks.apply_all(capture_updates(res, lanes, capture, *rates))
+    for capture, res in enumerate(captures):
+        banks.apply_all(capture_updates(res, lanes, capture, rate0, rate1))
     return banks, sweep_peak(banks)
 
 

@@ -1,7 +1,6 @@
 # -----------------------------------------------------------------------------
 # test_model.py : checks of the generator, OFDM chain and engine model
 # -----------------------------------------------------------------------------
-import dataclasses
 import filecmp
 import os
 import sys
@@ -59,7 +58,7 @@ def quarter_turns(sign):
     return [np.exp(sign * 0.5j * np.pi * ((k * n) % 4)) for k in range(4)]
 
 
-def float_search(captures, ramp_rates, sign=1, ramp_change=None):
+def float_search(captures, ramp_rates, sign=1):
     """Search of a window in floating point, from the standard's sequence.
 
     Returns the metrics indexed [offset, cell, ramp].
@@ -67,8 +66,7 @@ def float_search(captures, ramp_rates, sign=1, ramp_change=None):
     elements = [np.array([complex(i, q) for i, q in capture]) for capture in captures]
     rotations = quarter_turns(sign)
     sums = np.zeros((8, nsss.CELL_IDS, 2), dtype=np.complex128)
-    rates = engine.capture_rates(ramp_rates, ramp_change)
-    ramps = [[np.exp(2j * np.pi * rate * m * m / 65536.0) for rate in rates[m]] for m in range(8)]
+    ramps = [[np.exp(2j * np.pi * rate * m * m / 65536.0) for rate in ramp_rates] for m in range(8)]
     for cell in range(nsss.CELL_IDS):
         # frame 0 carries shift 0, so this is b_q(m) times the Zadoff-Chu part
         base = nsss.sequence(cell, 0)
@@ -217,7 +215,7 @@ class EngineTest(unittest.TestCase):
         spec = case["spec"]
         peak = case["result"].peak
         self.assertEqual((peak.cell, peak.offset, peak.ramp), (spec.cell, spec.offset, spec.residual_ramp))
-        metrics = float_search(case["result"].captures, spec.ramp_rates, ramp_change=spec.ramp_change)
+        metrics = float_search(case["result"].captures, spec.ramp_rates)
         self.assertEqual(best(metrics), (spec.offset, spec.cell, spec.residual_ramp))
 
     def test_workload(self):
@@ -228,44 +226,6 @@ class EngineTest(unittest.TestCase):
 
     def test_frames0246(self):
         self._check_peak("frames0246")
-
-    def test_ramp_commit(self):
-        self._check_peak("ramp_commit")
-
-    def test_capture_rates(self):
-        self.assertEqual(engine.capture_rates((1, 2)), [(1, 2)] * 8)
-        self.assertEqual(engine.capture_rates((1, 2), (5, (3, 4))), [(1, 2)] * 6 + [(3, 4)] * 2)
-
-    def test_ramp_check_rejects_unchanged_rates(self):
-        # a COMMIT of the same rates cannot show in the peak record
-        case = built("ramp_commit")
-        spec = dataclasses.replace(case["spec"], ramp_change=(5, case["spec"].ramp_rates))
-        with self.assertRaisesRegex(RuntimeError, "unchanged"):
-            gen_cases.check_ramp_change(spec, case["result"].captures)
-
-    def test_ramp_check_rejects_early_cell(self):
-        # cell 0 is drained first, so a later copy leaves its sum alone
-        case = built("ramp_commit")
-        spec = dataclasses.replace(case["spec"], cell=0)
-        with self.assertRaisesRegex(RuntimeError, "unchanged"):
-            gen_cases.build(spec)
-
-    def test_real_rate_strobe_after_extract_done(self):
-        spec = next(spec for spec in gen_cases.CASES if spec.name == "real_rate")
-        subframe = None
-        start = None
-        last_sample = None
-        gaps = []
-        for cycle, flags, _, slot in gen_cases.schedule(spec):
-            if flags & engine.SAMPLE and slot[1] == 9:
-                last_sample = cycle
-            if flags & engine.SUBFRAME_STROBE:
-                if subframe == 9:
-                    gaps.append((cycle - start, cycle - last_sample))
-                subframe = 0 if flags & engine.FRAME_STROBE else subframe + 1
-                start = cycle
-        self.assertEqual(gaps, [(engine.CYCLES_PER_MS, 48)] * spec.frames)
-        self.assertEqual(len(built("real_rate")["result"].records), spec.frames)
 
     def test_wrong_rotation_sign_fails(self):
         # R1: the (-j)^(kn) rotation splits the repetitions between offsets 0 and 4

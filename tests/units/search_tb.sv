@@ -13,7 +13,6 @@ module search_tb #(
     localparam int UPDATES        = 504 * 4 * 2;
     localparam int SWEEP_WORDS    = 8 * 504;
     localparam int BUDGET         = 70200 / LANES;
-    localparam int RATE_STEP      = 10752;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -35,7 +34,6 @@ module search_tb #(
     // -----------------------------------------------------------------------
     logic               search_start = 1'b0;
     logic        [2:0]  capture_index = '0;
-    logic        [15:0] rate_input [2];
     logic               read_enable;
     logic        [7:0]  read_address;
     logic        [31:0] read_data;
@@ -100,10 +98,9 @@ module search_tb #(
         .correlation_q     (chain_q[0]),
         .correlation_cell  (correlation_cell),
         .correlation_shift (correlation_shift),
-        .search_start      (search_start),
         .capture_index     (capture_index),
-        .ramp_rate0        (rate_input[0]),
-        .ramp_rate1        (rate_input[1]),
+        .ramp_rate0        (rates[0]),
+        .ramp_rate1        (rates[1]),
         .update_valid      (update_valid),
         .update_bank       (update_bank),
         .update_address    (update_address),
@@ -278,33 +275,14 @@ module search_tb #(
 
         for (int capture = 0; capture < CAPTURES; capture++) begin
             int cycles;
-            int changed_at;
             capture_index <= 3'(capture);
             buffer_base   <= capture * RES;
-            rate_input    <= rates;
             repeat (4) @(posedge clk);
             search_start <= 1'b1;
             @(posedge clk);
             search_start <= 1'b0;
-
-            // Other rates from the middle of the search on, as a COMMIT would bring
-            // them. The search must keep the rates it started with. The step turns
-            // every capture but capture 0 by a different phase.
-            changed_at = -1;
-            fork
-                begin
-                    wait (update_count >= capture * UPDATES + UPDATES / 2);
-                    rate_input[0] <= rates[0] + 16'(RATE_STEP);
-                    rate_input[1] <= rates[1] + 16'(RATE_STEP);
-                    changed_at = update_count;
-                end
-            join_none
             @(posedge clk iff search_done);
             @(posedge clk);
-            if (changed_at <= capture * UPDATES || changed_at >= (capture + 1) * UPDATES) begin
-                $display("ERROR capture %0d: rates changed after update %0d, not inside the search", capture, changed_at);
-                errors++;
-            end
             cycles = last_write_cycle - start_cycle;
             $display("capture %0d: search cycles %0d, search_done %0d cycles after the last write, updates %0d", capture, cycles, done_cycle - last_write_cycle, update_count);
             if (capture == 0) begin

@@ -1,0 +1,8 @@
+# SHA-256 of the final database (OpenDB) of every release, and its place in
+# the build folder. make release-check compares a build with this list.
+#
+# release  revision  sha256                                                            database
+1.0        a         a3aef7ef614945cdf3ba129080ae24b7a58db083ef6b273a3648de27de11587f  a/final.odb
+1.0        b         a4ccfb34569258eba7b99e9ddcb98c089a64bea8ac83eeadd2e6e76771a41527  b/final.odb
+1.1        a         ce84ca64e8e36b67b579faa57f2a26d7742196692aa8ed786c57c20bb775510c  eco/held_rates/a/final.odb
+1.1        b         f6c0578fa04bfe22ce2c138b03d66c4f1df97db9ad2291dcf1ee981636989223  eco/held_rates/b/final.odb
