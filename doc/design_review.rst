@@ -306,7 +306,11 @@ testbench. Both rows are given in the table below.
        and the final drain of capture 5's search, peak records against the
        model. It fails on release 1.0's RTL (peak metric 192,833 against
        777,769 at all four points). The search units bench changes the rates
-       during a search and fails on release 1.0's rotator.
+       during a search and fails on release 1.0's rotator. Since release 1.2
+       the case adds a COMMIT during capture 4's search, so that capture 5
+       must use rates taken at its own launch; a probe copy of the rotator
+       that takes them one capture late fails it (peak metric 188,933
+       against 756,468), which release 1.1's case let pass.
    * - F2
      - The testbench's frames are compressed, so the strobe that ends
        subframe 9 always came before ``extract_done``. At the sample rate
@@ -321,3 +325,42 @@ testbench. Both rows are given in the table below.
        captures with subframe 9 at 64 cycles a sample and strobes 122,880
        cycles apart, every completion record at exactly 16,730 cycles at
        LANES = 4
+
+4 Review of release 1.1
+=======================
+
+A functional review of release 1.1's RTL against the requirements and the
+interface, control, search and front-end documents found no serious fault
+and one low-severity disagreement between the RTL and its documents. It is
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The ready flag of a finished prediction was cleared only by the next
+       predictor start or by the NCO load, not by a reset of the ``hclk``
+       domain. Set A is committed and predicted at the subframe 8 strobe,
+       ``hresetn`` pulses before the subframe 9 strobe, and set B is
+       committed at once, so CONFIG_VALID is 1 again at the strobe, which
+       then loads set A's words. The control document says that such words
+       are not loaded. A reset while the predictor still runs gives the same
+       load, because the copy of set B waits for the run and then makes the
+       set valid before the strobe.
+     - low
+     - Fixed in release 1.2. The ready flag is cleared in every cycle in
+       which CONFIG_VALID is 0, which covers both orders (gating by the
+       synchronized ``hresetn`` level alone would miss a reset that ends
+       before the run does). Carried into both released layouts by metal
+       only, through one spare NAND2 and one spare inverter
+       (``eco/ready_reset``).
+     - testbench run ``test=nco_load``, cases ``reset_after_prediction``
+       and ``reset_during_prediction``: every sample of the stream and the
+       NCO registers against the model. Both fail on release 1.1's RTL
+       (first wrong sample at sample 0 of the frame's subframe 9).

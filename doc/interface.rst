@@ -292,6 +292,10 @@ COMMIT while a COMMIT is pending                   held until the copy is acknow
 COMMIT during a predictor run                      copy after the run ends; the run used the old set
 COMMIT during a search                             copied at once; the running capture keeps the old
                                                    RAMP_RATE, the next capture uses the new one
+``hresetn`` after a prediction, then a COMMIT      the prediction of the old set is not loaded at the
+                                                   subframe 9 strobe, even if the new set is valid by
+                                                   then; the NCO keeps its words for one frame
+                                                   (section 5.3)
 START and STOP in one write                        STOP
 START while windows run                            no effect
 STOP during a search                               search completes, window abandoned, no peak record
@@ -383,6 +387,14 @@ configuration invalid and stops windows as STOP does. The sample path keeps
 running with its NCO words, and a search in progress completes with its
 completion record on the result port. The next COMMIT makes the configuration
 valid again.
+
+A prediction of the set that the reset invalidated is never loaded into the
+NCO, whether the predictor was still running or had finished, and even when a
+set committed after the reset is valid at the subframe 9 strobe. The NCO then
+keeps its words for one more frame, and the next subframe 8 strobe predicts
+the new set. A prediction that finishes after the reset has ended still
+writes its words into NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE, so these can
+show words that the NCO did not load.
 
 A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted.
 

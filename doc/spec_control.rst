@@ -155,7 +155,10 @@ as STOP does, marks the configuration invalid, drops a COMMIT waiting for
 the predictor, and clears the report channel. Results made while the
 ``hclk`` domain is in reset are not reported to it, but the result port
 still carries them. A predictor run in progress completes, and its words
-are not loaded into the NCO because the configuration is no longer valid.
+are not loaded into the NCO. The prediction's ready flag is cleared in every
+cycle in which CONFIG_VALID is 0, and a new set is copied only after a run
+ends, so a prediction whose set was invalidated, finished or not, is dropped
+even when software commits a new set before the subframe 9 strobe.
 
 4 Register port
 ===============
@@ -248,8 +251,9 @@ configuration copy waits while the predictor is busy or being started,
 because the predictor reads the set during its whole run. The NCO load
 request is formed from the subframe 9 strobe at the port, in the cycle
 before the rotator registers it, when a prediction has finished since the
-subframe 8 strobe and CONFIG_VALID is still 1. A prediction that finishes
-after the subframe 9 strobe is not loaded.
+subframe 8 strobe and CONFIG_VALID has been 1 from the predictor's start to
+the strobe. A prediction that finishes after the subframe 9 strobe is not
+loaded.
 
 ``capture_enable`` is the capture flag delayed by 5 cycles, so that it rises
 before the extractor sees sample 0 of subframe 9 through the rotator and
