@@ -240,10 +240,12 @@ PATCH_LIBS := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
               --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
               --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# $(call metal_change,FOLDER,BASE_DATABASE,CHANGE_FILE): the metal-only stage
-# (flow/eco_metal.tcl), which reconnects spare cells and routes the changed
-# nets again with every cell and the fill in place. It runs at a pinned
-# thread count, whatever THREADS says, so that it repeats exactly.
+# $(call metal_change,FOLDER,BASE_DATABASE,CHANGE_FILE,TOP_LAYER): the
+# metal-only stage (flow/eco_metal.tcl), which reconnects spare cells and
+# routes the changed nets again with every cell and the fill in place. A
+# TOP_LAYER below the router's own (Metal5) keeps the changed nets' global
+# route, and so the masks above it, off the upper layers. The stage runs at
+# a pinned thread count, whatever THREADS says, so that it repeats exactly.
 METAL_ECO_THREADS := 4
 
 define metal_change
@@ -251,7 +253,7 @@ $(1)/9_eco_metal.odb $(1)/9_eco_metal.def $(1)/9_eco_metal.v $(1)/9_eco_metal.sp
         $(2) $(3) flow/eco_metal.tcl flow/eco_route.tcl flow/common.tcl
 	mkdir -p $(1)
 	STAGE_DIR=$(1) REVISION=$(REVISION) THREADS=$(METAL_ECO_THREADS) METAL_ECO_BASE=$(2) METAL_ECO_CHANGE=$(3) \
-	    $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(1)/9_eco_metal.log
+	    METAL_ECO_TOP_LAYER=$(4) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(1)/9_eco_metal.log
 	@test -f $(1)/9_eco_metal.spef
 endef
 

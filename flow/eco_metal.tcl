@@ -95,6 +95,16 @@ foreach edit $edits {
 # Connections
 # =============================================================================
 set_routing_resources
+
+# METAL_ECO_TOP_LAYER holds the global route of the changed nets below the
+# router's top layer, so that the masks above stay as released. The
+# detailed route takes its layers from the same setting and stops on the
+# other nets' Metal5 guides (DRT-0155), so it gets the full stack back.
+if {[info exists ::env(METAL_ECO_TOP_LAYER)] && $::env(METAL_ECO_TOP_LAYER) ne ""} {
+    set top_layer $::env(METAL_ECO_TOP_LAYER)
+    set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
+    puts "eco_metal: changed nets routed globally up to $top_layer"
+}
 global_route -start_incremental
 
 set touched {}
@@ -205,6 +215,9 @@ dict for {name flag} $touched {
 }
 puts "eco_metal: wires of $destroyed nets removed, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file $stage_dir/${output}_congestion.rpt
+if {[info exists top_layer]} {
+    set_routing_resources
+}
 
 # Retried on a pin without access (flow/eco_route.tcl)
 set drc_report $stage_dir/${output}_drc.rpt
