@@ -49,6 +49,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The two new nets, the flag's old next state, config_valid and the two tie
+# nets that the spare inputs leave
+[[goal]]
+figure = "nets_rerouted"
+max    = 6
+
 # ---------------------------------------------------------------------------
 # Hand-off views kept in the repository (make views-commit), which a fresh
 # build must reproduce
