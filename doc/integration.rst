@@ -349,7 +349,30 @@ are release 1.0's, and each later release is a change in ``eco/`` applied
 to the layouts of the one before. ``make release-check`` compares the
 final databases of a build with the SHA-256 of the released ones.
 
-10 Known limits
+10 Release 1.2
+==============
+
+Release 1.2 changes one behaviour. A prediction of a configuration that a
+reset of the ``hclk`` domain invalidated is never loaded into the NCO,
+whether the predictor was still running or had finished, even when a set
+committed after the reset is valid at the subframe 9 strobe. The NCO then
+keeps its words for one frame ("ntn_sync_engine: Interface", section 5.3).
+Release 1.1 loaded such a prediction. Nothing else in the ports, registers,
+timing budgets or scan chains changes.
+
+Each revision's release 1.2 layout is its release 1.1 layout with the
+change made in metal only. One spare NAND2 and one spare inverter of the
+cluster nearest the flag's register (cluster 18 in A, 17 in B, given in
+"ntn_sync_engine: Specification", section 9.5) are connected, and six nets
+are routed again: the two new nets, the flag's old next state,
+``config_valid`` and the two tie nets that the spare inputs leave. No cell
+is added, removed, moved or resized and the fill is unchanged, so every
+base layer is release 1.1's. The changed nets use Metal1 to Metal4, so the
+masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4,
+and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
+1.1's. The scan chains and their order are release 1.1's.
+
+11 Known limits
 ===============
 
 Both revisions are signed off at release 1.1 (run signoff_7), and the

@@ -718,6 +718,18 @@ Cluster  Revision A x, y (um)  Revision B x, y (um)
 19        1471.20,   636.93      582.96,  1419.39
 =======  ====================  ====================
 
+Release 1.2 uses two spare cells in each revision for the gate of the
+prediction's ready flag, from the cluster nearest the flag's register, as
+the table below gives. The 338 other spare cells of each revision are
+unused, and every cluster but the one named keeps its full mix.
+
+========  =======  ============================================  ========================
+Revision  Cluster  Cells used                                    Left in the cluster
+========  =======  ============================================  ========================
+A         18       ``spare_18_nand2_1_1``, ``spare_18_inv_1_1``  one NAND2, one inverter
+B         17       ``spare_17_nand2_1_0``, ``spare_17_inv_1_0``  one NAND2, one inverter
+========  =======  ============================================  ========================
+
 10 Power grid
 =============
 
