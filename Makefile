@@ -526,7 +526,8 @@ frozen-checks:
 	echo "frozen-checks $(REVISION): PASS"
 
 # Every stage of one revision up to the final layout of CHANGE and its
-# views. The frozen checks of the earlier changes run beside the last stage.
+# views. The frozen checks of the earlier changes run beside the last stage,
+# and the views' sessions side by side.
 signoff-layout:
 	@failed=""; \
 	date +"signoff-layout $(REVISION): start %H:%M:%S"; \
@@ -534,7 +535,7 @@ signoff-layout:
 	    REVISION=$(REVISION) || failed="$$failed earlier"; \
 	date +"signoff-layout $(REVISION): earlier layouts %H:%M:%S"; \
 	$(MAKE) frozen-checks REVISION=$(REVISION) > $(BUILD)/frozen_checks_$(REVISION).log 2>&1 & frozen=$$!; \
-	$(MAKE) $(FINAL_DIR)/final.gds views REVISION=$(REVISION) || failed="$$failed final"; \
+	$(MAKE) -j 4 $(FINAL_DIR)/final.gds views REVISION=$(REVISION) || failed="$$failed final"; \
 	date +"signoff-layout $(REVISION): final layout and views %H:%M:%S"; \
 	wait $$frozen || failed="$$failed frozen-checks"; \
 	tail -n 1 $(BUILD)/frozen_checks_$(REVISION).log; \
@@ -545,10 +546,11 @@ signoff-layout:
 # SIGNOFF_FLAGS=--release makes the run a release. The two can't be given
 # together, since a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 
 signoff-checks:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) check-feed-points own-checks check-views REVISION=$(REVISION) || failed="$$failed own-checks"; \
 	date +"signoff-checks $(REVISION): end %H:%M:%S"; \
 	if [ -n "$$failed" ]; then echo "signoff-checks $(REVISION): FAIL ($$failed)"; exit 1; fi; \
@@ -559,7 +561,7 @@ signoff-checks:
 signoff-revision:
 	@failed=""; \
 	$(MAKE) signoff-layout REVISION=$(REVISION) || failed="$$failed layout"; \
-	$(MAKE) signoff-checks REVISION=$(REVISION) || failed="$$failed checks"; \
+	$(MAKE) signoff-checks REVISION=$(REVISION) SIGNOFF_JOBS=$(SIGNOFF_JOBS) || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-revision $(REVISION): FAIL ($$failed)"; exit 1; fi; \
 	echo "signoff-revision $(REVISION): PASS"
 
@@ -579,15 +581,19 @@ signoff-start:
 
 # Both revisions side by side, each with THREADS threads and its own log,
 # then the pin comparison of the two final layouts and the check of the
-# released layouts. A failure does not stop the later steps, so that one
-# run lists every miss.
+# released layouts. Revision B's frozen ECO rounds take over an hour longer
+# than A's, so its sign-off run has the machine to itself and takes
+# LAST_JOBS jobs. A failure does not stop the later steps, so that one run
+# lists every miss.
+LAST_JOBS ?= 12
+
 signoff:
 	@mkdir -p $(BUILD); failed=""; \
 	date +"signoff: start %H:%M:%S"; \
 	$(MAKE) signoff-start || failed="$$failed start"; \
 	date +"signoff: placed %H:%M:%S"; \
 	$(MAKE) signoff-revision REVISION=a >>$(BUILD)/signoff_a.log 2>&1 & revision_a=$$!; \
-	$(MAKE) signoff-revision REVISION=b >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	$(MAKE) signoff-revision REVISION=b SIGNOFF_JOBS=$(LAST_JOBS) >>$(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	wait $$revision_a || failed="$$failed a"; \
 	date +"signoff: revision a done %H:%M:%S"; \
 	wait $$revision_b || failed="$$failed b"; \
