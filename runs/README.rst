@@ -62,6 +62,9 @@ eco_chg2 B  336d743   sign-off    +0.027      0.000   +0.050  0         0    1,2
 eco_metal1  (work)    metal ECO   +0.020      0.000   +0.050  \-        0    \-                eco_metal_1.rst
 signoff_7   21ef740   sign-off A  +0.052      0.000   +0.046  0         0    1,222,697         signoff_7.rst
 signoff_7   21ef740   sign-off B  +0.027      0.000   +0.050  0         0    1,224,965         signoff_7.rst
+rr_1 A      (work)    sign-off    +0.052      0.000   +0.046  0         0    1,222,697         ready_reset_1.rst
+rr_1 B      (work)    sign-off    +0.028      0.000   +0.050  0         0    1,224,965         ready_reset_1.rst
+rebuild_1   5ea2e0d   final A     \-          \-      \-      \-        \-   \-                rebuild_1.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -93,3 +96,8 @@ round, B after its third, both sizing only).
 The figures of eco_chg2 are sign-off's on the change stage's databases of
 release 1.1. Those of eco_metal1 are the flow's, read from the trial's
 extracted parasitics on revision B.
+
+The figures of rr_1 are sign-off's trial runs on the metal-only change's
+databases of release 1.2 (revision A's first stage run, B's last). Run
+rebuild_1 compares the rebuilt databases with the released ones and has
+no figures of its own.

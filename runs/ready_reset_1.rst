@@ -167,15 +167,23 @@ With the flow's own timer, a guide only, the register's setup slack falls
 from 2.11 to 1.98 ns (A) and from 1.94 to 1.63 ns (B), and the hold slack
 of the new path through ``config_valid`` is 0.27 ns (A) and 0.33 ns (B).
 
-4 Not run here
-==============
+4 Extra DRC rules and what was not run
+======================================
 
 The extra DRC rules of the trial runs did not finish: they were stopped
-with the session that ran them after more than an hour each. A's trial
-layout is not the one the committed stage builds (one tie net differs),
-so its sign-off stands for the method only; the layouts that ``make``
-builds are signed off in the later runs of the release. The views, the
-record, the own scripts other than the shift simulation, and a release run
-were not part of this run. The stage does not check by itself that the
-changed nets stayed below ``METAL_ECO_TOP_LAYER``; sign-off's frozen check
-of the layers from Via4 up does.
+with the session that ran them after more than an hour each. They then ran
+in a run of their own (``signoff run --only drc``) on revision B's last
+stage run, the one that the committed stage builds, and passed with no
+marker::
+
+    PASS  drc          3 of 3 items passed, 4130 s        (B: 862 KLayout rules)
+
+A's trial layout is not the one that the committed stage builds, which
+holds the changed nets to Metal4 in both revisions: one tie net is routed
+otherwise. Its trial sign-off stands for the method only. The layout that
+``make`` builds for revision A was signed off in run rebuild_1, where DRC
+with the extra rules passed too. The views, the record, the own scripts
+other than the shift simulation, and a release run were not part of this
+run. The stage does not check by itself that the changed nets stayed below
+``METAL_ECO_TOP_LAYER``; sign-off's frozen check of the layers from Via4 up
+does.

@@ -34,6 +34,7 @@ File                               Built                       Released
 =================================  ==========================  ==================================
 frozen synthesized netlist         ``14ddb849...``             release 1.0 (``14ddb849...``)
 revision A, frozen ``final.odb``   ``a3aef7ef...``             release 1.0 (``a3aef7ef...``)
+revision B, frozen ``final.odb``   ``a4ccfb34...``             release 1.0 (``a4ccfb34...``)
 revision A, routed database        equal                       run signoff_6's ``6_route.odb``
 revision B, routed database        equal                       run signoff_6's ``6_route.odb``
 revision A, 1.0 ``final.v``        equal                       release 1.0's
@@ -41,12 +42,36 @@ held_rates synthesized netlist     equal                       release 1.1's
 held_rates ``eco_patch.txt``       equal but its header line   release 1.1's (the header names the
                                                                input paths)
 revision A, held_rates final       ``ce84ca64...``             release 1.1 (``ce84ca64...``)
+revision B, held_rates final       ``f6c0578f...``             release 1.1 (``f6c0578f...``)
 revision A, ready_reset final      ``2662c217...``             the same as the stage run on a copy
                                                                of release 1.1's database
 =================================  ==========================  ==================================
 
-The held_rates stage's frozen check against the rebuilt release 1.0
-database passed in the run (``frozen-checks a: PASS``, 5 of 5 items).
+So the tree rebuilds every final database of releases 1.0 and 1.1 byte
+for byte. The held_rates stage's frozen check against the rebuilt release
+1.0 database passed in the run (``frozen-checks a: PASS``, 5 of 5 items).
+
+Revision A's sign-off with the ready_reset configuration then ran on the
+release 1.2 layout that ``make`` built, as ``make signoff`` runs it
+without ``--release``::
+
+    PASS  frozen       12 of 12 items passed, 1208 s
+    PASS  equiv        6 of 6 items passed, 2372 s
+    PASS  rtl          6 of 6 items passed, 4003 s
+    PASS  mutants      2 of 2 items passed, 4200 s
+    PASS  drc          3 of 3 items passed, 4587 s        (862 KLayout rules)
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    FAIL  rebuilt      0 of 4 items passed, 1 s
+    SIGNOFF FAIL ntn_sync_engine-a (not signed off): 31 passed; failed: rebuilt; not applicable: levels, faults
+
+The rebuilt check fails because ``views/a`` still holds release 1.1's
+views. The timing models differ in four entries of ``timer_frame_strobe``,
+whose setup now ends at the ready flag's new gate, so the views must be
+committed again from this layout before the release. The figures are
+release 1.1's but for that path: setup +0.0516 ns, hold +0.0459 ns, power
+41.89 mW, 0 cells added, removed, resized or moved, 6 nets rerouted, and
+every main figure within 2% of the record.
 
 3 Stage times
 =============
