@@ -316,7 +316,10 @@ PYTHON_EXE   ?= python3
 VIEW_ENV      = STAGE_DIR=$* REVISION=$(notdir $*) THREADS=$(THREADS) SYNTH_NETLIST=$(NETLIST) \
                 TIMING_DRIVEN=$(TIMING_DRIVEN) CELL_AREA_UM2=$(CELL_AREA_UM2)
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_supply.v $(FINAL_DIR)/final.v \
+# Every view is named here, so that make keeps it: a file that only a
+# pattern rule's chain names is deleted once the chain is built
+views: $(FINAL_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+       $(VIEWS_DIR)/$(TOP)_supply.v $(FINAL_DIR)/final.v \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(VIEWS_DIR)/constraints/$(mode).sdc)
 	@ls -lR $(VIEWS_DIR)
