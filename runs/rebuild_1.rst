@@ -45,10 +45,31 @@ revision A, held_rates final       ``ce84ca64...``             release 1.1 (``ce
 revision B, held_rates final       ``f6c0578f...``             release 1.1 (``f6c0578f...``)
 revision A, ready_reset final      ``2662c217...``             the same as the stage run on a copy
                                                                of release 1.1's database
+revision B, ready_reset final      ``34adec93...``             the same as run ready_reset_1's last
+                                                               stage run of revision B
 =================================  ==========================  ==================================
 
 So the tree rebuilds every final database of releases 1.0 and 1.1 byte
-for byte. The held_rates stage's frozen check against the rebuilt release
+for byte, as ``make release-check`` then said::
+
+    release-check: 1.0 a: build/a/final.odb is the released layout
+    release-check: 1.0 b: build/b/final.odb is the released layout
+    release-check: 1.1 a: build/eco/held_rates/a/final.odb is the released layout
+    release-check: 1.1 b: build/eco/held_rates/b/final.odb is the released layout
+    release-check: PASS (4 databases)
+
+The same check fails on a build whose release 1.1 database of revision B
+is replaced by release 1.0's, on a list with one changed sum, and on a
+line that it cannot read::
+
+    release-check: 1.1 b: /tmp/rc/eco/held_rates/b/final.odb DIFFERS (sha256 a4ccfb34...)
+    release-check: cannot read the line of release 1.2 a
+    release-check: FAIL
+
+Revision B's frozen checks passed beside its last stage: the held_rates
+change against the rebuilt release 1.0 database (5 of 5 items) and the
+frozen design's revision B against revision A (ports, logic and pin
+order, 3 of 3 items). The held_rates stage's frozen check against the rebuilt release
 1.0 database passed in the run (``frozen-checks a: PASS``, 5 of 5 items).
 
 Revision A's sign-off with the ready_reset configuration then ran on the
@@ -71,24 +92,41 @@ whose setup now ends at the ready flag's new gate, so the views must be
 committed again from this layout before the release. The figures are
 release 1.1's but for that path: setup +0.0516 ns, hold +0.0459 ns, power
 41.89 mW, 0 cells added, removed, resized or moved, 6 nets rerouted, and
-every main figure within 2% of the record.
+every main figure within 2% of the record. The own scripts passed
+(``own-checks: PASS (gds-layers, utilization, reset-xcheck, scan-sim,
+proof, spare-check)``). The view check failed at first because make had
+deleted the abstract netlist as a file that only a pattern rule's chain
+named; with every view named in ``make views`` it passed (``check_views:
+PASS``).
 
 3 Stage times
 =============
 
-The stage times of revision A are given in the table below. The machine
-carried other runs throughout (load 11 to 32 on 15 cores), so routing took
-1 h 42 min against 1 h 21 min in run signoff_6.
+The stage times are given in the table below. The machine carried other
+runs throughout (load 10 to 32 on 15 cores), so routing took 1 h 42 min
+in revision A against 1 h 21 min in run signoff_6.
 
-=================================  ==========  ==========
-Stage                              End         Time
-=================================  ==========  ==========
-synthesis                          13:59       2 min
-floorplan to placement             14:06       7 min
-clock tree                         14:14       8 min
-routing and extraction             15:59       1 h 45 min
-ECO rounds 1 to 4                  17:06       1 h 07 min
-held_rates stage                   17:38       29 min
-ready_reset stage                  17:58       20 min
-views                              18:04       6 min
-=================================  ==========  ==========
+=================================  ================  ================
+Stage                              Revision A        Revision B
+=================================  ================  ================
+synthesis (shared)                 2 min, to 13:59   \-
+floorplan to placement             7 min             8 min
+clock tree                         8 min             9 min
+routing and extraction             1 h 45 min        1 h 47 min
+ECO rounds 1 to 4                  1 h 07 min        2 h 31 min
+held_rates stage                   29 min            42 min
+ready_reset stage                  20 min            about 25 min
+views                              6 min             \-
+sign-off run and own scripts       1 h 19 min        \-
+=================================  ================  ================
+
+Revision A's layouts and checks took 5 h 26 min from the start. Revision
+B's release 1.1 layout was done after 5 h 20 min and its release 1.2
+layout after 5 h 41 min. Revision B's views, sign-off run and own scripts
+on that layout did not run in this session; the trial sign-off and the
+extra DRC rules of run ready_reset_1 ran on the same database. With revision B's sign-off run
+at 12 jobs once A's has ended, ``make signoff`` in one piece is estimated
+at six to six and a half hours on a machine without other runs, over the
+five hours that would leave room in a session. Revision B's frozen ECO
+rounds, at the six threads at which the layouts repeat, are the largest
+part of the critical path.
