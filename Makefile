@@ -512,13 +512,16 @@ check-feed-points: $(FEED_DATABASE)
 SIGNOFF_CONFIG  := $(if $(filter none,$(CHANGE)),signoff/$(TOP).toml,signoff/$(TOP).$(CHANGE).toml)
 EARLIER_CHANGES := $(if $(filter none,$(CHANGE)),,$(filter-out $(CHANGE),$(call changes_upto,$(CHANGE),$(CHANGES))))
 
-# The frozen check of every change before CHANGE, and revision B's frozen
-# check against revision A in the frozen design, each in its own folder.
-# A's frozen design layout must exist for B's.
+# The frozen check and the goals of every change before CHANGE, and
+# revision B's frozen check against revision A in the frozen design, each
+# in its own folder. The goals include the locked limits', which take the
+# bench's and the placement's figures, so those checks run too. A's frozen
+# design layout must exist for B's.
+EARLIER_CHECKS := bench,size,placement,frozen,goals
 frozen-checks:
 	@failed=""; \
 	for change in $(EARLIER_CHANGES); do \
-	    signoff run signoff/$(TOP).$$change.toml -D revision=$(REVISION) --only frozen \
+	    signoff run signoff/$(TOP).$$change.toml -D revision=$(REVISION) --only $(EARLIER_CHECKS) \
 	        --out $(BUILD)/signoff/frozen-$$change-$(REVISION) || failed="$$failed $$change"; \
 	done; \
 	if [ "$(REVISION)" = b ]; then \

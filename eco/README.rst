@@ -45,7 +45,8 @@ from. Each change has its own sign-off configuration,
 ``signoff/ntn_sync_engine.C.toml``, with the same limits, a ``[frozen]``
 table whose start is the layout that it changes, and the change's own
 targets as goals. ``make signoff`` signs off the last change's layouts
-with its configuration and runs the frozen check of every earlier change.
+with its configuration and runs the frozen check and the goals of every
+earlier change.
 
 ``released_layouts.txt`` lists the SHA-256 of each release's final
 databases. ``make release-check`` says whether a build gives the released

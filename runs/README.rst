@@ -67,6 +67,7 @@ rr_1 B      (work)    sign-off    +0.028      0.000   +0.050  0         0    1,2
 rebuild_1   5ea2e0d   final A     \-          \-      \-      \-        \-   \-                rebuild_1.rst
 record_1 A  eef1541   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         record_1.rst
 record_1 B  eef1541   sign-off    +0.028      0.000   +0.050  0         0    1,224,965         record_1.rst
+frozen_gl1  (work)    goals       \-          \-      \-      \-        \-   \-                frozen_goals_1.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
