@@ -375,20 +375,19 @@ and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
 11 Known limits
 ===============
 
-The hand-off views of both revisions are release 1.2's, written from the
-layouts that the tree builds (run record_1). Release 1.1 is signed off in
-run signoff_7. The items below are known limits that an integrator may
-meet.
+Both revisions are signed off at release 1.2 (run signoff_8), and the
+hand-off views of both are release 1.2's, which that run rebuilt. The
+items below are known limits that an integrator may meet.
 
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup margin of revision B     +0.0278 ns on the ``result_ready`` input    record_1
+setup margin of revision B     +0.0278 ns on the ``result_ready`` input    signoff_8
                                (+0.0268 ns in release 1.1); met, the
                                thinnest of the block
-hold margin                    +0.0459 ns (A) and +0.0496 ns (B) at the    record_1
+hold margin                    +0.0459 ns (A) and +0.0496 ns (B) at the    signoff_8
                                fast corner, as in release 1.1; met
-placed cells                   76,504 (A) and 76,455 (B) with the spare    record_1
+placed cells                   76,504 (A) and 76,455 (B) with the spare    signoff_8
                                cells, above the estimate of 32,000 at
                                the smallest lane count
 spare cells                    18 of 20 clusters untouched; clusters 18    ready_reset_1

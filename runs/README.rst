@@ -68,6 +68,8 @@ rebuild_1   5ea2e0d   final A     \-          \-      \-      \-        \-   \- 
 record_1 A  eef1541   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         record_1.rst
 record_1 B  eef1541   sign-off    +0.028      0.000   +0.050  0         0    1,224,965         record_1.rst
 frozen_gl1  (work)    goals       \-          \-      \-      \-        \-   \-                frozen_goals_1.rst
+signoff_8   166d6dd   sign-off A  +0.052      0.000   +0.046  0         0    1,222,697         signoff_8.rst
+signoff_8   166d6dd   sign-off B  +0.028      0.000   +0.050  0         0    1,224,965         signoff_8.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
