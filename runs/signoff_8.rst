@@ -33,6 +33,14 @@ found every final database equal to the released one::
     release-check: 1.2 b: build/eco/ready_reset/b/final.odb is the released layout
     release-check: PASS (6 databases)
 
+Each release 1.2 database is 0.6 to 0.7 MB smaller than the release 1.1
+database that it changes, with the same cells and nets. The metal-only
+stage limits global routing to Metal4, so the database's stored GCell grid
+keeps no capacity or usage for Metal5: release 1.1's revision A database
+holds Metal5 capacity 1,548,880 and usage 997,219 over 90,060 GCells,
+and release 1.2's none, while Metal1 to Metal4 agree within 0.1%. The
+DEFs differ by under 2 kB. This data plays no part in the masks.
+
 The times of the stages, read from the build folder's files, are given
 in the table below.
 
