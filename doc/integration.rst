@@ -270,9 +270,9 @@ its own; they carry data only while shifting, and the shift mode is timed.
 
 Release 1.1 changes one behaviour. The ramp rotator holds RAMP_RATE from
 the launch of a search to its last bank write, so a COMMIT during a search
-takes effect at the next capture ("ntn_sync_engine: Interface", section
-4.2). Release 1.0 let such a COMMIT change the rate in the middle of a
-search. Nothing else in the ports, registers or timing budgets changes.
+takes effect at the next capture ("ntn_sync_engine: Ports and Registers",
+section 4.2). Release 1.0 let such a COMMIT change the rate in the middle of
+a search. Nothing else in the ports, registers or timing budgets changes.
 
 Each revision's release 1.1 layout is its release 1.0 layout with the
 change made as an ECO, so every release 1.0 cell keeps its place and
@@ -353,10 +353,11 @@ final databases of a build with the SHA-256 of the released ones.
 ==============
 
 Release 1.2 changes one behaviour. A prediction of a configuration that a
-reset of the ``hclk`` domain invalidated is never loaded into the NCO,
+reset of the ``hclk`` domain invalidated is not loaded into the NCO when
+``hresetn`` falls at least 4 ``clk`` cycles before the subframe 9 strobe,
 whether the predictor was still running or had finished, even when a set
-committed after the reset is valid at the subframe 9 strobe. The NCO then
-keeps its words for one frame ("ntn_sync_engine: Interface", section 5.3).
+committed after the reset is valid at the strobe. The NCO then keeps its
+words for one frame ("ntn_sync_engine: Ports and Registers", section 5.3).
 Release 1.1 loaded such a prediction. Nothing else in the ports, registers,
 timing budgets or scan chains changes.
 

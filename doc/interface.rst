@@ -155,9 +155,9 @@ PEAK_METRIC, and sets IRQ_STATUS.WINDOW_DONE. The sweep reads one bank word
 every 4 cycles and takes about 16,200 cycles, so the peak record follows the
 completion record of capture 7 by at most 16,500 cycles. With CONTROL.CONTINUOUS = 1 the
 next window starts at the frame strobe after the sweep, and otherwise the
-engine stops. START while windows run has no effect. STATUS.RUNNING shows when START has
-reached the ``clk`` domain, and the first window starts at the first frame
-strobe after that.
+engine stops. START while windows run has no effect. The first window starts
+at the first frame strobe taken at or after the ``clk`` edge at which START
+acts (section 4.2).
 
 Under frame offset hypothesis f (0 to 7) the frame of capture m has frame
 number ``(m + f) mod 8``, so it carries the NSSS when ``m + f`` is even, with
@@ -165,11 +165,13 @@ cyclic shift index ``((m + f) mod 8) / 2``. The reported offset is the f whose
 sum is largest, and PEAK_CELL.OFFSET therefore gives the frame number modulo 8
 of the window's first frame.
 
-STOP (CMD bit 1) prevents any further capture. A search in progress completes
-and issues its completion record. The window in progress is abandoned, and no
-peak record is issued for it. The window-end sweep belongs to its window: a STOP
-that arrives during the sweep lets the sweep finish, but no peak record is
-issued, and PEAK_CELL, PEAK_METRIC and IRQ_STATUS.WINDOW_DONE do not change.
+STOP (CMD bit 1) prevents any further capture from the ``clk`` edge at which
+it acts, and a frame strobe taken at the edge before that starts no window.
+A search in progress completes and issues its completion record. The window
+in progress is abandoned, and no peak record is issued for it. The window-end
+sweep belongs to its window: a STOP that arrives during the sweep lets the
+sweep finish, but no peak record is issued, and PEAK_CELL, PEAK_METRIC and
+IRQ_STATUS.WINDOW_DONE do not change.
 
 3.2 Search of a capture
 -----------------------
@@ -194,9 +196,11 @@ coming subframe 9, taken as 122,880 cycles after the subframe 8 strobe, and
 computes the NCO frequency and rate words. The words are loaded into the NCO
 with the first sample of subframe 9 and are readable in NCO_FREQ_HI,
 NCO_FREQ_LO and NCO_RATE. While either valid bit is 0 no prediction runs and
-the NCO keeps its words. NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE take the
-words of each prediction when it ends, before the NCO loads them. The accuracy of the words against a double-precision
-computation is stated in the specification.
+the NCO keeps its words. A subframe 8 strobe that comes while a prediction
+runs starts none, and the running prediction is loaded at the next subframe
+9. NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE take the words of each prediction
+when it ends, before the NCO loads them. The accuracy of the words against a
+double-precision computation is stated in the specification.
 
 4 Registers
 ===========
@@ -255,6 +259,14 @@ A write to CMD issues each command whose bit is 1. When START and STOP are
 both 1, STOP wins. A write to CMD while STATUS.CLK_RESET is 1 gets an ERROR
 response and issues nothing.
 
+Where two figures are given below, the later one applies when the first
+stage of the receiving synchronizer resolves late. A command is sent at the
+``hclk`` edge after the one that ends the data phase of its CMD write, and
+it acts at the 4th or 5th ``clk`` edge after that. A command written while
+the one before it is not yet acknowledged waits. The acknowledge reaches the
+``hclk`` domain 4 or 5 ``hclk`` edges after the earlier command acted, and
+the waiting command is sent at the next ``hclk`` edge.
+
 COMMIT requests a copy of all staged registers into the ``clk`` domain. The
 copy takes one ``clk`` cycle and happens only while the predictor is idle.
 From the COMMIT write until the copy is acknowledged in the ``hclk`` domain,
@@ -263,6 +275,19 @@ a further COMMIT is held with ``hreadyout`` low until the acknowledge arrives,
 and then completes. A held write is therefore never lost and never changes a
 set that is being copied. Reads and writes to other registers complete without
 wait states. After the copy STATUS.CONFIG_VALID is 1.
+
+When the predictor is idle, the copy is made at the 5th or 6th ``clk`` edge
+after the ``hclk`` edge that ends the data phase of the COMMIT write.
+Otherwise it is made at the edge after the one that ends the predictor run.
+STATUS.COMMIT_PENDING clears at the 4th or 5th ``hclk`` edge after the copy,
+and a held transfer completes at the next ``hclk`` edge. A subframe 8
+strobe taken at ``clk`` edge s starts a prediction only if a set copied at
+edge s or earlier is valid, and that prediction uses the last set copied at
+edge s + 1 or earlier.
+
+CONTROL.CONTINUOUS reaches the ``clk`` domain at the 2nd or 3rd ``clk`` edge
+after the ``hclk`` edge that ends the data phase of the CONTROL write. It is
+read when a window's sweep ends.
 
 The copied set is read by two units, as the table below gives. A unit that
 reads the set takes the words it needs when its run starts and holds them to
@@ -293,9 +318,10 @@ COMMIT during a predictor run                      copy after the run ends; the 
 COMMIT during a search                             copied at once; the running capture keeps the old
                                                    RAMP_RATE, the next capture uses the new one
 ``hresetn`` after a prediction, then a COMMIT      the prediction of the old set is not loaded at the
-                                                   subframe 9 strobe, even if the new set is valid by
-                                                   then; the NCO keeps its words for one frame
-                                                   (section 5.3)
+                                                   subframe 9 strobe when ``hresetn`` falls at least 4
+                                                   ``clk`` cycles before it, even if the new set is
+                                                   valid by then; the NCO keeps its words for one
+                                                   frame (section 5.3)
 START and STOP in one write                        STOP
 START while windows run                            no effect
 STOP during a search                               search completes, window abandoned, no peak record
@@ -317,7 +343,9 @@ Bit    Name               Meaning
 0      CLK_RESET          the ``clk`` domain is in reset, as seen in the ``hclk`` domain
 1      CONFIG_VALID       the ``clk`` domain holds a committed configuration
 2      TIME_VALID         a GNSS epoch has been seen since the last reset of ``clk``
-3      RUNNING            windows are enabled (START seen, no STOP since)
+3      RUNNING            windows are enabled, that is START has acted and no STOP, no
+                          reset and no window that ended with CONTROL.CONTINUOUS at 0
+                          has come since
 4      SEARCHING          a search is in progress
 5      COMMIT_PENDING     a COMMIT has not been acknowledged yet
 6      RESULT_OVERFLOW    a record was dropped, cleared with IRQ_STATUS.RESULT_OVERFLOW
@@ -372,6 +400,15 @@ After the reset the configuration is invalid until the next COMMIT and the
 GNSS time is invalid until the next epoch strobe. Registers of the ``hclk``
 domain, the staged registers among them, keep their values.
 
+A report on its way to the ``hclk`` domain when ``rst_n`` asserts (a
+completion, a peak, NCO words, a GNSS epoch or an overflow) reaches
+SEARCH_CYCLES, STATUS.CAPTURE, PEAK_CELL, PEAK_METRIC, the NCO registers,
+GNSS_TAG and IRQ_STATUS if the ``hclk`` side takes it before the reset clears
+the report registers of the ``clk`` side, and is lost otherwise. When
+``rst_n`` falls within the setup and hold window of the ``hclk`` edge that
+takes the report, these registers can take some bits of the report and 0 for
+the others.
+
 Samples at the first and second rising edges of ``clk`` after ``rst_n``
 rises are ignored, and samples from the fourth edge on are accepted. Whether
 a sample at the third edge is taken depends on the synchronizer. Commands are accepted once STATUS.CLK_RESET reads 0, at most 4
@@ -388,13 +425,19 @@ running with its NCO words, and a search in progress completes with its
 completion record on the result port. The next COMMIT makes the configuration
 valid again.
 
-A prediction of the set that the reset invalidated is never loaded into the
-NCO, whether the predictor was still running or had finished, and even when a
-set committed after the reset is valid at the subframe 9 strobe. The NCO then
-keeps its words for one more frame, and the next subframe 8 strobe predicts
-the new set. A prediction that finishes after the reset has ended still
-writes its words into NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE, so these can
-show words that the NCO did not load.
+The NCO load is decided at the subframe 9 strobe. A prediction of the set
+that the reset invalidated is not loaded when ``hresetn`` falls at least 4
+``clk`` cycles before the edge that takes that strobe, whether the predictor
+was still running or had finished, and even when a set committed after the
+reset is valid at the strobe. The NCO then keeps its words for one more
+frame, and the next subframe 8 strobe predicts the new set. When ``hresetn``
+falls less than 3 cycles before that edge, or after it, the prediction is
+loaded with sample 0 of subframe 9, and between 3 and 4 cycles the
+synchronizer decides. Such words come from a set that was copied whole before
+the reset, while NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE read 0 from the reset
+until the next prediction ends. A prediction that finishes after the reset
+has ended still writes its words into NCO_FREQ_HI, NCO_FREQ_LO and NCO_RATE,
+so these can show words that the NCO did not load.
 
 A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted.
 

@@ -154,11 +154,15 @@ The ``clk`` side sees the reset within 3 ``clk`` edges. It then stops windows
 as STOP does, marks the configuration invalid, drops a COMMIT waiting for
 the predictor, and clears the report channel. Results made while the
 ``hclk`` domain is in reset are not reported to it, but the result port
-still carries them. A predictor run in progress completes, and its words
-are not loaded into the NCO. The prediction's ready flag is cleared in every
-cycle in which CONFIG_VALID is 0, and a new set is copied only after a run
-ends, so a prediction whose set was invalidated, finished or not, is dropped
-even when software commits a new set before the subframe 9 strobe.
+still carries them. A predictor run in progress completes. The prediction's
+ready flag is cleared in every cycle in which CONFIG_VALID is 0, and a new set
+is copied only after a run ends. A prediction whose set was invalidated,
+finished or not, is therefore dropped when CONFIG_VALID has fallen before the
+cycle in which the subframe 9 strobe is at the port, even when software
+commits a new set before that strobe. The limit on ``hresetn`` that follows
+from the synchronizer is given in "ntn_sync_engine: Ports and Registers",
+section 5.3. A load armed at the strobe goes ahead whatever the ``hclk``
+domain does after it.
 
 4 Register port
 ===============
@@ -245,15 +249,17 @@ record is queued when the search controller reports ``search_done``,
 ---------------------------
 
 The predictor starts one cycle after the registered subframe 8 strobe when
-CONFIG_VALID and TIME_VALID are 1. ``gnss_cycles`` then equals the distance
-between the edges that took the epoch strobe and the subframe 8 strobe. The
+CONFIG_VALID and TIME_VALID are 1 and no run is in progress. ``gnss_cycles``
+then equals the distance between the edges that took the epoch strobe and
+the subframe 8 strobe. A subframe 8 strobe during a run starts none. The
 configuration copy waits while the predictor is busy or being started,
 because the predictor reads the set during its whole run. The NCO load
 request is formed from the subframe 9 strobe at the port, in the cycle
 before the rotator registers it, when a prediction has finished since the
-subframe 8 strobe and CONFIG_VALID has been 1 from the predictor's start to
-the strobe. A prediction that finishes after the subframe 9 strobe is not
-loaded.
+last predictor start and CONFIG_VALID has been 1 from that start to the
+strobe. A run that a second subframe 8 strobe found in progress is
+therefore loaded at the next subframe 9 strobe, and a prediction that
+finishes after the subframe 9 strobe is not loaded.
 
 ``capture_enable`` is the capture flag delayed by 5 cycles, so that it rises
 before the extractor sees sample 0 of subframe 9 through the rotator and

@@ -22,7 +22,9 @@ Folder             Release  Change                                        Stage
 ``ready_reset``    1.2      the prediction's ready flag cleared while     metal only, through two
                             the configuration is invalid, so a            spare cells
                             prediction of a set invalidated by a reset    (``flow/eco_metal.tcl``)
-                            of the ``hclk`` domain is never loaded
+                            of the ``hclk`` domain is not loaded when
+                            the ``clk`` side sees the reset before the
+                            subframe 9 strobe
 =================  =======  ============================================  ==========================
 
 Each folder holds the files below.

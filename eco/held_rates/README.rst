@@ -11,8 +11,8 @@ rate in the middle of the search, and the capture's correlations were
 accumulated with two different ramps (design review, finding F1). The
 change holds both rates in registers from the launch of a search to its
 last bank write, so a COMMIT during a search takes effect at the next
-capture ("ntn_sync_engine: Interface", section 4.2). Nothing else in the
-ports, registers or timing budgets changes.
+capture ("ntn_sync_engine: Ports and Registers", section 4.2). Nothing else
+in the ports, registers or timing budgets changes.
 
 2 Patch
 =======
