@@ -35,7 +35,7 @@ OPENROAD  = openroad -no_init -no_splash -exit
 # design's layouts (section "Changes after hand-off"). The views, the own
 # checks and sign-off take the final layout of CHANGE, the latest one unless
 # given; CHANGE=none takes the frozen design's.
-CHANGES     := held_rates ready_reset
+CHANGES     := held_rates ready_reset report_hold
 CHANGE      ?= $(lastword $(CHANGES))
 ECO_BUILD   := $(BUILD)/eco
 final_dir    = $(if $(filter none,$(CHANGE)),$(BUILD)/$(1),$(ECO_BUILD)/$(CHANGE)/$(1))

@@ -389,9 +389,9 @@ Both clocks must run during a reset for its far-side effects to occur.
 5.2 Reset of the clk domain alone
 ---------------------------------
 
-While ``rst_n`` is low, every ``clk`` register is cleared, the sample outputs
-and ``result_valid`` are 0, samples are not accepted and the result queue is
-empty. The ``hclk`` side sees the reset within 3 ``hclk`` cycles and then
+While ``rst_n`` is low, every ``clk`` register but the report registers is
+cleared, the sample outputs and ``result_valid`` are 0, samples are not
+accepted and the result queue is empty. The ``hclk`` side sees the reset within 3 ``hclk`` cycles and then
 clears its side of every crossing synchronously: a pending COMMIT is
 cancelled, and a transfer held for it completes: a held staged write
 completes OKAY and is kept, and a held COMMIT gets ERROR. From then until the
@@ -403,11 +403,15 @@ domain, the staged registers among them, keep their values.
 A report on its way to the ``hclk`` domain when ``rst_n`` asserts (a
 completion, a peak, NCO words, a GNSS epoch or an overflow) reaches
 SEARCH_CYCLES, STATUS.CAPTURE, PEAK_CELL, PEAK_METRIC, the NCO registers,
-GNSS_TAG and IRQ_STATUS if the ``hclk`` side takes it before the reset clears
-the report registers of the ``clk`` side, and is lost otherwise. When
-``rst_n`` falls within the setup and hold window of the ``hclk`` edge that
-takes the report, these registers can take some bits of the report and 0 for
-the others.
+GNSS_TAG and IRQ_STATUS whole, or is lost. The report registers of the
+``clk`` side have no reset and change only when a report is sent, so a reset
+never changes a report that the ``hclk`` side can still take. The ``hclk``
+side takes a report at the fourth ``hclk`` edge after the ``clk`` edge that
+sends it. The report is lost if ``rst_n`` falls before the second of these
+four edges, and is taken whole if it falls after it. For a fall close to that
+edge, and when the report's synchronizer resolves late, the synchronizers
+decide. A GNSS epoch strobe taken at ``clk`` edge e sends its report at edge
+e + 3 when no earlier report waits for its acknowledge.
 
 Samples at the first and second rising edges of ``clk`` after ``rst_n``
 rises are ignored, and samples from the fourth edge on are accepted. Whether

@@ -104,10 +104,10 @@ once each, however closely they follow each other.
 
 ``hresetn`` clears the ``hclk`` registers directly, without a synchronizer,
 so a transfer in the first ``hclk`` cycle after its release is taken.
-``rst_n`` passes ``reset_sync`` and then clears the ``clk`` registers. Each
-domain also watches the reset of the other through a ``sync_bit`` that has
-no reset of its own, so it keeps tracking through a reset of its own
-domain. While the far reset is seen, the near side of every crossing is
+``rst_n`` passes ``reset_sync`` and then clears the ``clk`` registers, all
+but the report flags and fields (section 3.3). Each domain also watches the
+reset of the other through a ``sync_bit`` that has no reset of its own, so
+it keeps tracking through a reset of its own domain. While the far reset is seen, the near side of every crossing is
 cleared synchronously to the near clock and every ``toggle_sync`` is
 cleared and its pulse masked. No asynchronous clear from the other domain
 reaches a register, so ``hreadyout`` only changes on ``hclk`` edges.
@@ -146,6 +146,12 @@ write whose data phase sees STATUS.CLK_RESET at 1 gets ERROR. A command
 taken in the 3 ``hclk`` cycles before the reset is seen is lost with the
 rest of the ``clk`` state. The configuration, TIME_VALID and the result
 queue are cleared by the reset itself.
+
+The report flags and fields have no reset and change only when a report is
+sent. The ``hclk`` side can take a report up to the edge before the one at
+which its mask acts, so a reset then leaves the report whole, and a report
+is either taken whole or lost. Its toggle is cleared like the others, and
+the receiver's mask covers that edge (section 3.2).
 
 3.4 Reset of the hclk domain alone
 ----------------------------------

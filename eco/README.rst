@@ -25,6 +25,9 @@ Folder             Release  Change                                        Stage
                             of the ``hclk`` domain is not loaded when
                             the ``clk`` side sees the reset before the
                             subframe 9 strobe
+``report_hold``    1.3      the report flags and fields kept through a    metal only, through tie-high
+                            reset of the ``clk`` domain, so that a        nets and spare outputs
+                            report is taken whole or lost                 (``flow/eco_metal.tcl``)
 =================  =======  ============================================  ==========================
 
 Each folder holds the files below.

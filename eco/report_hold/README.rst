@@ -1,0 +1,71 @@
+========================================
+Change report_hold (release 1.3)
+========================================
+
+1 Reason
+========
+
+In release 1.2 the clk side's report registers (the report flags and the
+completion, peak, NCO and epoch fields) were cleared asynchronously by
+``rst_n``, while the ``hclk`` side takes them under the report handshake
+and sees the reset only two ``hclk`` edges later. A reset of the ``clk``
+domain that fell within two ``hclk`` edges of the edge that takes a report
+cleared the fields under that edge. In silicon a fall inside the setup and
+hold window of the taking edge can leave SEARCH_CYCLES, STATUS.CAPTURE,
+PEAK_CELL, PEAK_METRIC, the NCO registers, GNSS_TAG, IRQ_STATUS and
+``irq`` with some bits of the report and 0 in the others, or metastable.
+
+2 Patch
+=======
+
+``change.patch`` takes the report flags and fields out of the asynchronous
+clear (``rtl/capture_sequencer.sv``). They change only at the edge that
+sends a report, so they hold from the send until the ``hclk`` side can no
+longer take the report, and a reset of the ``clk`` domain alone leaves
+each register that software reads with its old value or the whole report
+("ntn_sync_engine: Ports and Registers", section 5.2). The report's
+pending flags, busy flag and toggle keep their reset, and the receiver's
+mask covers the toggle's fall as before. The other crossings into the
+``hclk`` domain are single status levels through two-stage synchronizers
+and the toggles of the three handshakes, which a reset can only move to
+their reset values.
+
+The testbench's run ``reset_sweep`` goes on, after a power-up, to the
+checks of ``reset_report``: a GNSS epoch with ``rst_n`` falling at 54
+points an eighth of an ``hclk`` cycle apart, from a ``clk`` cycle before
+the strobe to more than an ``hclk`` cycle after the edge that takes the
+report. GNSS_TAG must then read exactly the old or the new tag, the old one
+for a fall before the second ``hclk`` edge after the send and the new one
+for a fall after it. On release 1.2's RTL the 16 falls between the second
+and the fourth edge lose the report, and the run fails. The bench reads
+only the block's ports, because it also runs on the netlists, so the
+fields cannot be compared at the taking edge itself.
+
+3 Stage
+=======
+
+``stage.mk`` runs the metal-only stage (``flow/eco_metal.tcl``) on each
+revision's release 1.2 layout at a pinned four threads, with the change
+file of the revision. ``make report-hold-change`` writes the change file
+from the revision's release 1.2 database with
+``scripts/report_hold_change.py``. Each of the 165 report registers gets
+its RESET_B held high. A reset buffer whose loads are all report registers
+keeps them and has its input moved instead. The high level comes from
+tie-high nets of standard cells that have room for more pins, and from
+spare inverters, NAND2, NOR2, A21OI and O21AI cells whose inputs already
+sit on tie-low nets, so their outputs are high with no input moved. No
+driver takes more than eight pins. No cell is added, removed, moved or
+resized and no fill is touched, and only the changed nets lose their wires
+and are routed again, from Metal1 to Metal4. The masks from Via4 up are
+release 1.2's.
+
+4 Sign-off
+==========
+
+``signoff/ntn_sync_engine.report_hold.toml`` freezes each revision's
+release 1.2 layout, keeping ports, base layers, clock tree, pins, pin
+order, outline and the layers from Via4 to TopMetal2, with no exception,
+and sets the change's own targets: no cell added, removed, resized or
+moved. ``equiv`` and ``rtl``
+compare both final netlists with the same synthesized netlist and RTL, so
+revision B is still shown to be revision A's netlist.
