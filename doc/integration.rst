@@ -373,25 +373,71 @@ masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4,
 and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
 1.1's. The scan chains and their order are release 1.1's.
 
-11 Known limits
+11 Release 1.3
+==============
+
+Release 1.3 changes one behaviour. The report registers of the ``clk`` side
+keep their values through a reset of the ``clk`` domain, so a report on its
+way to the ``hclk`` domain when ``rst_n`` falls reaches SEARCH_CYCLES,
+STATUS.CAPTURE, PEAK_CELL, PEAK_METRIC, the NCO registers, GNSS_TAG,
+IRQ_STATUS and ``irq`` whole, or is lost. It is lost when ``rst_n`` falls
+before the second ``hclk`` edge after the report is sent, and taken when it
+falls after that edge ("ntn_sync_engine: Ports and Registers", section
+5.2). Release 1.2 cleared the report registers with the reset, so a fall of
+``rst_n`` close to the edge that takes a report could leave these registers
+with some bits of the report and 0 in the others. Nothing else in the
+ports, registers, timing budgets or scan chains changes.
+
+Each revision's release 1.3 layout is its release 1.2 layout with the
+change made in metal only. The RESET_B pins of the 165 report registers
+leave the ``clk`` domain's reset tree for tie-high nets, and a reset buffer
+that drives only report registers has its input moved instead. The high
+level comes from tie-high nets of standard cells and from spare cells whose
+inputs are already tied low, with at most eight pins on each. No cell is
+added, removed, moved or resized and the fill is unchanged, so every base
+layer is release 1.2's. The changed nets use Metal1 to Metal4. TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are release 1.2's, and so are Via4 and
+Metal5 but for one place in revision A and two in revision B, given below.
+The scan chains and their order are release 1.1's.
+
+The pins moved and their drivers are given in the table below. The spare
+cells used are listed in "ntn_sync_engine: Specification", section 9.5.
+In revision A one reset net that loses a report register, ``net21230``, had
+a Via4 cut and Metal5 above it, which its new route leaves out. In revision
+B the detailed route adds a Via4 cut and Metal5 above it to two nets,
+``report_hold_high_7`` and ``net18094``. The masks Via4 and Metal5
+therefore change at these places too.
+
+========  ============  ===============  ========  =======  ======
+Revision  RESET_B pins  Buffer inputs    Tie-high  Spare    Nets
+                        (registers)      nets      outputs  routed
+========  ============  ===============  ========  =======  ======
+A         121           6 (44)           14        9        69
+B         134           4 (31)           9         12       70
+========  ============  ===============  ========  =======  ======
+
+12 Known limits
 ===============
 
-Both revisions are signed off at release 1.2 (run signoff_8), and the
-hand-off views of both are release 1.2's, which that run rebuilt. The
+Both revisions are signed off at release 1.3 (run report_hold_1), and the
+hand-off views of both are release 1.3's, which that run rebuilt. The
 items below are known limits that an integrator may meet.
 
 =============================  ==========================================  ==================
 Item                           Status                                      Run
 =============================  ==========================================  ==================
-setup margin of revision B     +0.0278 ns on the ``result_ready`` input    signoff_8
-                               (+0.0268 ns in release 1.1); met, the
+setup margin of revision B     +0.0277 ns on the ``result_ready`` input    report_hold_1
+                               (+0.0278 ns in release 1.2); met, the
                                thinnest of the block
-hold margin                    +0.0459 ns (A) and +0.0496 ns (B) at the    signoff_8
-                               fast corner, as in release 1.1; met
-placed cells                   76,504 (A) and 76,455 (B) with the spare    signoff_8
+hold margin                    +0.0459 ns (A) and +0.0496 ns (B) at the    report_hold_1
+                               fast corner, as in release 1.2; met
+placed cells                   76,504 (A) and 76,455 (B) with the spare    report_hold_1
                                cells, above the estimate of 32,000 at
                                the smallest lane count
-spare cells                    18 of 20 clusters untouched; clusters 18    ready_reset_1
-                               (A) and 17 (B) have one NAND2 and one
-                               inverter in use
+spare cells                    11 (A) and 14 (B) of 340 in use, in five    report_hold_1
+                               clusters of each revision; every cluster
+                               keeps a free NAND2, NOR2 and inverter
+report registers               no reset, so from power-up to the first     report_hold_1
+                               report they hold unknown values, which no
+                               output shows (four-state reset check)
 =============================  ==========================================  ==================

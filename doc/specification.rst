@@ -719,16 +719,43 @@ Cluster  Revision A x, y (um)  Revision B x, y (um)
 =======  ====================  ====================
 
 Release 1.2 uses two spare cells in each revision for the gate of the
-prediction's ready flag, from the cluster nearest the flag's register, as
-the table below gives. The 338 other spare cells of each revision are
-unused, and every cluster but the one named keeps its full mix.
+prediction's ready flag, from the cluster nearest the flag's register.
+Release 1.3 uses the outputs of 9 spare cells in revision A and 12 in
+revision B, whose inputs are tied low, as drivers of the report registers'
+RESET_B pins, so each serves as a tie-high cell. The cells used are given
+in the table below. Every cluster keeps at least one free NAND2, NOR2 and
+inverter and its full mix of the other cells, and the clusters not named
+are unused.
 
-========  =======  ============================================  ========================
-Revision  Cluster  Cells used                                    Left in the cluster
-========  =======  ============================================  ========================
-A         18       ``spare_18_nand2_1_1``, ``spare_18_inv_1_1``  one NAND2, one inverter
-B         17       ``spare_17_nand2_1_0``, ``spare_17_inv_1_0``  one NAND2, one inverter
-========  =======  ============================================  ========================
+========  =======  =======  ====================================
+Revision  Cluster  Release  Cells used
+========  =======  =======  ====================================
+A         18       1.2      ``spare_18_nand2_1_1``,
+                            ``spare_18_inv_1_1``
+A         18       1.3      ``spare_18_nor2_1_1``
+A         16       1.3      ``spare_16_nand2_1_0``,
+                            ``spare_16_nor2_1_1``,
+                            ``spare_16_inv_1_1``
+A         8        1.3      ``spare_8_inv_1_1``
+A         5        1.3      ``spare_5_nand2_1_0``,
+                            ``spare_5_nor2_1_0``,
+                            ``spare_5_inv_1_0``
+A         2        1.3      ``spare_2_inv_1_0``
+B         17       1.2      ``spare_17_nand2_1_0``,
+                            ``spare_17_inv_1_0``
+B         17       1.3      ``spare_17_nor2_1_1``
+B         12       1.3      ``spare_12_nand2_1_1``,
+                            ``spare_12_inv_1_1``
+B         8        1.3      ``spare_8_nand2_1_1``,
+                            ``spare_8_nor2_1_0``,
+                            ``spare_8_inv_1_1``
+B         5        1.3      ``spare_5_nand2_1_0``,
+                            ``spare_5_nor2_1_1``,
+                            ``spare_5_inv_1_0``
+B         2        1.3      ``spare_2_nand2_1_0``,
+                            ``spare_2_nor2_1_0``,
+                            ``spare_2_inv_1_1``
+========  =======  =======  ====================================
 
 10 Power grid
 =============

@@ -9,7 +9,8 @@
 # The high level comes from a tie-high net of standard cells with room for
 # more pins, or from the output of a spare inverter, NAND2, NOR2, A21OI or
 # O21AI whose inputs all sit on tie-low nets, so that no cell is added. No driver takes more than
-# eight pins, the library's fanout limit. Pins are given to drivers nearest
+# eight pins, the library's fanout limit. Every cluster keeps at least one
+# free cell of each kind for later changes. Pins are given to drivers nearest
 # first, and a spare output costs SPARE_PENALTY um more than a tie net, so
 # that the spare clusters are kept for later changes where a tie net is near.
 
@@ -103,6 +104,7 @@ for name, insts in sorted(by_reset_net.items()):
 # High drivers
 # =============================================================================
 sources = []
+free_spares = {}
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     if master == "sg13g2_tiehi":
@@ -119,7 +121,9 @@ for inst in block.getInsts():
         output = inst.findITerm("Y")
         inputs = [iterm for iterm in signal_iterms(inst) if iterm.isInputSignal()]
         if output.getNet() is None and inputs and all(tied_low(iterm.getNet()) for iterm in inputs):
-            sources.append({"kind": "spare", "name": None, "driver": inst.getName(),
+            kind = (inst.getName().split("_")[1], master)
+            free_spares[kind] = free_spares.get(kind, 0) + 1
+            sources.append({"kind": "spare", "name": None, "driver": inst.getName(), "cluster_kind": kind,
                             "at": centre(inst, scale), "room": FANOUT, "pins": []})
 
 if not sources:
@@ -137,8 +141,13 @@ pairs = sorted((cost(load, source), index, number)
                for index, load in enumerate(loads) for number, source in enumerate(sources))
 given = {}
 for value, index, number in pairs:
-    if index in given or sources[number]["room"] == 0:
+    source = sources[number]
+    if index in given or source["room"] == 0:
         continue
+    if source["kind"] == "spare" and not source["pins"]:
+        if free_spares[source["cluster_kind"]] <= 1:
+            continue
+        free_spares[source["cluster_kind"]] -= 1
     given[index] = number
     sources[number]["room"] -= 1
     sources[number]["pins"].append(index)

@@ -56,16 +56,37 @@ spare inverters, NAND2, NOR2, A21OI and O21AI cells whose inputs already
 sit on tie-low nets, so their outputs are high with no input moved. No
 driver takes more than eight pins. No cell is added, removed, moved or
 resized and no fill is touched, and only the changed nets lose their wires
-and are routed again, from Metal1 to Metal4. The masks from Via4 up are
-release 1.2's.
+and are routed again, from Metal1 to Metal4. The figures of each
+revision are given in the table below.
+
+========  ============  ================  ==============  ======  ============
+Revision  RESET_B pins  Buffer inputs     Tie-high nets,  Nets    Spare
+          moved         moved             spare outputs   routed  clusters
+                        (registers)                               used
+========  ============  ================  ==============  ======  ============
+A         121           6 (44)            14, 9           69      2, 5, 8, 16,
+                                                                  18
+B         134           4 (31)            9, 12           70      2, 5, 8, 12,
+                                                                  17
+========  ============  ================  ==============  ======  ============
+
+Every cluster keeps at least one free cell of each kind. The masks from
+TopVia1 up are release 1.2's. Via4 and Metal5 are too, but for one cut and
+the Metal5 above it on three nets. In revision A the reset net
+``net21230`` loses a report register, and its new route leaves out the one
+Via4 cut that its release 1.2 route had. In revision B the detailed route
+adds one to the spare output's net ``report_hold_high_7`` and one to
+``net18094``, a neighbour that it routes again, although the global route
+of the changed nets stops at Metal4.
 
 4 Sign-off
 ==========
 
 ``signoff/ntn_sync_engine.report_hold.toml`` freezes each revision's
 release 1.2 layout, keeping ports, base layers, clock tree, pins, pin
-order, outline and the layers from Via4 to TopMetal2, with no exception,
-and sets the change's own targets: no cell added, removed, resized or
-moved. ``equiv`` and ``rtl``
+order, outline and the layers from Via4 to TopMetal2, with those three
+nets as its exceptions (``ntn_sync_engine.report_hold_a.toml`` and
+``ntn_sync_engine.report_hold_b.toml``), and sets the change's own targets: no cell added,
+removed, resized or moved, and at most 80 nets routed again. ``equiv`` and ``rtl``
 compare both final netlists with the same synthesized netlist and RTL, so
 revision B is still shown to be revision A's netlist.

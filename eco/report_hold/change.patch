@@ -79,7 +79,7 @@ index 351d84f..35efcfe 100644
      // Clock gate enables
      // -----------------------------------------------------------------------
 diff --git a/tb/README.rst b/tb/README.rst
-index 448fd23..8b92c8e 100644
+index 448fd23..87073e3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -143,7 +143,8 @@ Run                Checks
@@ -148,6 +148,13 @@ index 448fd23..8b92c8e 100644
  ===========
  
  The run times in sign-off's bench check are given in the table below, in
+@@ -277,4 +309,5 @@ total              54      61
+ The total is over the sign-off command's guide of 40 s. In back-to-back runs
+ on one thread the fastest of five took 3.1 s and 3.0 s for ``nco_load`` and
+ 12.2 s and 11.9 s for ``commit_sweep``, before and after, so the change is
+-within the spread.
++within the spread. The checks of ``reset_report`` keep ``reset_sweep`` at
++0.2 s.
 diff --git a/tb/ntn_sync_engine_tb.sv b/tb/ntn_sync_engine_tb.sv
 index 066cf71..fd6b5e6 100644
 --- a/tb/ntn_sync_engine_tb.sv
