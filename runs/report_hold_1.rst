@@ -201,7 +201,17 @@ B         12-28 22:42-23:17   ``--record``, the committed configuration: SIGNOFF
 A         12-29 04:25-05:05   ``--record``, the committed configuration: SIGNOFF
                               PASS, 31 passed and the record written; own
                               scripts and view check passed after it
+A, B      12-29 05:07-05:36   ``--release`` at commit ``c1698fc`` (release 1.3),
+                              side by side at six jobs each: SIGNOFF PASS, 32
+                              passed each, the figures equal to the record
 ========  ==================  ==================================================
+
+A's DRC line and both verdicts of the ``--release`` runs::
+
+    PASS  drc          3 of 3 items passed, 1375 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS ntn_sync_engine-a: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ntn_sync_engine-b: 32 passed; not applicable: levels, faults
 
 Every run that reached them passed the own scripts (GDS layers,
 utilization 49.16% in A and 55.38% in B, the four-state reset check with
@@ -210,8 +220,11 @@ chains, the bank proof and the spare-cluster check) and the view check.
 ``make compare-pins`` and ``make release-check`` (eight databases) passed.
 A second run of A's stage in another folder gave the same database byte
 for byte; B's stage was not run twice. The kit's extra DRC rules ran in
-every run, since none was a release run. No release run of release 1.3
-was made.
+every run but the two with ``--release``. Continuous integration's command
+passed on commit ``c1698fc`` in a fresh clone (12 passed, 29 minutes at
+two threads beside the ``--release`` runs). No release run of release 1.3
+in one piece, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, was made: it took 5 h 15 min for release 1.2.
 
 The figures against release 1.2's (run signoff_8) are given in the table
 below.
