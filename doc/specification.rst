@@ -876,7 +876,9 @@ Run                     What it shows
 ``test=reset_sweep``    each reset started in every cycle of a COMMIT handshake
 ``test=continuous``     windows back to back with CONTROL.CONTINUOUS set
 ``test=short_capture``  captures cut by a frame strobe and by an eleventh
-                        subframe strobe, each dropped without a search
+                        subframe strobe, each dropped without a search, and
+                        frames without subframe 9 as frame 0 and frame 1 of a
+                        window, also after STOP and START
 ======================  ========================================================
 
 The workload run prints ``FIGURE search_cycles N``, ``FIGURE lanes N`` and

@@ -4,7 +4,9 @@ Changes after hand-off
 
 The frozen design is release 1.0: the RTL, testbench and model in the tree
 and the flow that builds its layouts. A change after hand-off never edits
-them. Each change is a folder here with its reason, a patch of the RTL,
+them. A check that every release must pass, and that needs no change of
+the RTL, is added to the tree's testbench, and the patches' context lines
+follow it (run record ``mutants_5``). Each change is a folder here with its reason, a patch of the RTL,
 testbench, model and test cases, and the stage that carries the change into
 the layouts of the release before it. ``make`` applies the patches in order
 to a copy of the tree under ``build/eco``, synthesizes, tests and signs off

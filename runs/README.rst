@@ -70,6 +70,9 @@ record_1 B  eef1541   sign-off    +0.028      0.000   +0.050  0         0    1,2
 frozen_gl1  (work)    goals       \-          \-      \-      \-        \-   \-                frozen_goals_1.rst
 signoff_8   166d6dd   sign-off A  +0.052      0.000   +0.046  0         0    1,222,697         signoff_8.rst
 signoff_8   166d6dd   sign-off B  +0.028      0.000   +0.050  0         0    1,224,965         signoff_8.rst
+rh_1 A      c1698fc   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         report_hold_1.rst
+rh_1 B      c1698fc   sign-off    +0.028      0.000   +0.050  0         0    1,224,965         report_hold_1.rst
+mutants_5   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_5.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -106,3 +109,6 @@ The figures of rr_1 are sign-off's trial runs on the metal-only change's
 databases of release 1.2 (revision A's first stage run, B's last). Run
 rebuild_1 compares the rebuilt databases with the released ones and has
 no figures of its own.
+
+The figures of rh_1 are sign-off's, from the record runs on release 1.3's
+layouts of both revisions.

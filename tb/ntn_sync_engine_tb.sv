@@ -454,9 +454,8 @@ module ntn_sync_engine_tb;
   longint sf8_strobe_cycle = 0;
   longint last_sample_cycle = 0;
 
-  task automatic own_frame(int spacing = 16, int sample_total = SUBFRAME9_SAMPLES, bit full_scale = 1'b0);
+  task automatic frame_head(output longint sf9);
     longint start;
-    longint sf9;
     int     gap;
     gap = search_budget() + 200;
     start = clk_cycle + 2;
@@ -468,6 +467,11 @@ module ntn_sync_engine_tb;
     sf8_strobe_cycle = start + gap - 4200;
     strobe_at(sf8_strobe_cycle, 1'b0);
     sf9 = start + gap;
+  endtask
+
+  task automatic own_frame(int spacing = 16, int sample_total = SUBFRAME9_SAMPLES, bit full_scale = 1'b0);
+    longint sf9;
+    frame_head(sf9);
     strobe_at(sf9, 1'b0);
     for (int index = 0; index < sample_total; index++) begin
       longint when;
@@ -488,13 +492,13 @@ module ntn_sync_engine_tb;
     last_sample_cycle = clk_cycle;
   endtask
 
-  // The frame strobe that ends the last subframe 9
-  task automatic close_frame();
+  // The strobe that ends the last subframe 9, a frame strobe unless told
+  task automatic close_frame(bit frame = 1'b1);
     longint start;
     start = clk_cycle + 2;
     if (start < last_sample_cycle + 16)
       start = last_sample_cycle + 16;
-    strobe_at(start, 1'b1);
+    strobe_at(start, frame);
   endtask
 
   // =========================================================================
@@ -1212,12 +1216,22 @@ module ntn_sync_engine_tb;
 
   localparam int SHORT_SAMPLES = 900;
 
+  // Subframes 0 to 8 as in own_frame, and no subframe 9
+  task automatic frame_without_subframe9();
+    longint sf9;
+    frame_head(sf9);
+    align_to(sf9);
+    last_sample_cycle = clk_cycle;
+  endtask
+
   // A subframe 9 cut short by the next frame strobe, then one cut by a further
-  // subframe strobe. Each capture is discarded with its window. The first cut comes
-  // after a complete capture 0, so the capture after it shows that the window restarted.
+  // subframe strobe, then frames without subframe 9: as frame 0 of a window, as
+  // frame 1 after a complete capture 0, and as frame 0 of a window started after
+  // STOP in a frame whose capture was complete. Each breaks the window's frame
+  // numbering, so the window is dropped. The complete capture after each break must
+  // be capture 0 of a new window.
   task automatic run_short_capture();
-    int     first;
-    longint cut_cycle;
+    int first;
 
     write_staged_set(0);
     commit_and_wait("short_capture setup");
@@ -1236,20 +1250,34 @@ module ntn_sync_engine_tb;
     // capture 0 of a new window, then capture 1 cut by an eleventh subframe strobe
     own_frame();
     own_frame(16, SHORT_SAMPLES);
-    cut_cycle = clk_cycle + 2;
-    if (cut_cycle < last_sample_cycle + 16)
-      cut_cycle = last_sample_cycle + 16;
-    strobe_at(cut_cycle, 1'b0);
+    close_frame(1'b0);
+
+    // a frame without subframe 9 as frame 0 and then as frame 1 of a window
+    frame_without_subframe9();
+    own_frame();
+    frame_without_subframe9();
+    own_frame();
+
+    // capture 0 ended by an eleventh subframe strobe and the window stopped, so
+    // the next window starts after a complete capture in the same frame
+    close_frame(1'b0);
+    reg_write(CMD, CMD_STOP);
+    wait_status(1 << ST_RUNNING, 0, 10, "short_capture, STOP after capture 0");
+    reg_write(CMD, CMD_START);
+    wait_status(1 << ST_RUNNING, 1 << ST_RUNNING, 10, "short_capture, START again");
+    frame_without_subframe9();
+    own_frame();
+    close_frame();
 
     // a record of a cut capture would come within the search bound
     clk_wait(search_budget() + 100);
-    if (completions.size() - first != 2) begin
-      fail($sformatf("short_capture: %0d completion records, expected 2 from the complete captures",
+    if (completions.size() - first != 5) begin
+      fail($sformatf("short_capture: %0d completion records, expected 5 from the complete captures",
                      completions.size() - first));
     end else begin
       for (int index = first; index < completions.size(); index++)
         if (completions[index].capture != 0)
-          fail($sformatf("short_capture: complete capture %0d has index %0d, expected 0 after a cut",
+          fail($sformatf("short_capture: complete capture %0d has index %0d, expected 0 after a break",
                          index - first, completions[index].capture));
     end
     ahb.expect_read(STATUS, 1 << ST_RUNNING, (1 << ST_RUNNING) | (1 << ST_SEARCHING));

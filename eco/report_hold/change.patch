@@ -93,9 +93,9 @@ index 448fd23..87073e3 100644
                     ``continuous``: two windows with their peak records, frame 8
                     without subframe 9 (its prediction never reaches the NCO),
 @@ -155,6 +156,14 @@ Run                Checks
-                    eleventh subframe strobe: no completion record and no search
-                    for a cut capture, the window dropped, so that the complete
-                    capture after the first cut is capture 0, and RUNNING kept
+                    missing subframe 9, the window dropped at each of the five,
+                    so that every complete capture after one is capture 0, and
+                    RUNNING kept
 +``reset_report``   a GNSS epoch with ``rst_n`` falling at steps of an eighth
 +                   of an ``hclk`` cycle, from a ``clk`` cycle before the
 +                   strobe edge to more than an ``hclk`` cycle after g4
