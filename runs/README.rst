@@ -72,7 +72,8 @@ signoff_8   166d6dd   sign-off A  +0.052      0.000   +0.046  0         0    1,2
 signoff_8   166d6dd   sign-off B  +0.028      0.000   +0.050  0         0    1,224,965         signoff_8.rst
 rh_1 A      c1698fc   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         report_hold_1.rst
 rh_1 B      c1698fc   sign-off    +0.028      0.000   +0.050  0         0    1,224,965         report_hold_1.rst
-mutants_5   (work)    bench       \-          \-      \-      \-        \-   \-                mutants_5.rst
+mt_5 A      5e2641d   sign-off    +0.052      0.000   +0.046  0         0    1,222,697         mutants_5.rst
+mt_5 B      5e2641d   sign-off    +0.028      0.000   +0.050  0         0    1,224,965         mutants_5.rst
 ==========  ========  ==========  ==========  ======  ======  ========  ===  ================  ==================
 
 The setup and hold figures of route_3 A are the flow's, on the extracted
@@ -111,4 +112,6 @@ rebuild_1 compares the rebuilt databases with the released ones and has
 no figures of its own.
 
 The figures of rh_1 are sign-off's, from the record runs on release 1.3's
-layouts of both revisions.
+layouts of both revisions. Those of mt_5 (run mutants_5) are sign-off's
+release runs on the same layouts, rebuilt at that commit with the new
+testbench.

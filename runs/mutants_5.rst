@@ -99,3 +99,33 @@ Sign-off's draw holds no mutant of ``frame_captured``, so its catch rate
 says nothing about the new checks. The bench time was taken beside two
 layout runs and is over the command's guide of 40 s, as in run
 ``report_hold_1`` (a note).
+
+5 Sign-off at the commit
+========================
+
+At commit ``5e2641d`` the tree was built from an empty build folder with
+the steps of ``make signoff`` run as separate targets: ``make
+signoff-start``, each revision's ``make final`` with release 1.1's and
+1.2's layouts, then ``make -j 4`` of release 1.3's layout and views, then
+``make frozen-checks`` beside ``make signoff-checks
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6``, and last ``make compare-pins``
+and ``make release-check``. The results are given in the table below.
+
+=========================  =======================  =======================
+Step                       Revision A               Revision B
+=========================  =======================  =======================
+layouts, both revisions    00:48 to 02:54 UTC       00:48 to 03:46 UTC
+``signoff run --release``  PASS, 32 checks          PASS, 32 checks
+gatesim, 24 runs           pass                     pass
+bench, twelve runs         49 s                     33 s
+setup, hold                +0.0516 ns, +0.0459 ns   +0.0277 ns, +0.0496 ns
+own scripts, views, feeds  pass                     pass
+frozen checks and goals    pass                     pass
+=========================  =======================  =======================
+
+``make compare-pins`` passed (222 terminals, east pins moved by
+-297.600 um) and ``make release-check`` found all eight final databases
+to be the released ones. Continuous integration's command passed on the
+commit in a fresh clone in 21 minutes (12 passed, 0 failed). The kit's
+extra DRC rules run only in a record run and were not run here, and the
+layouts are byte for byte those on which run ``report_hold_1`` ran them.
